@@ -1,0 +1,378 @@
+Sauger-FPU specification
+========================
+
+Sauger-FPU is the floating-point execution cluster of one core of a 96-core server processor. It
+has four pipes, FMA0, FMA1, ADD0 and ADD1, each eight binary32 lanes wide, and each pipe accepts one
+operation in every cycle. The block runs at 900 MHz (1111 ps) on ASAP7 at the slow corner (SS,
+0.63 V, 100 C) with 5% on-chip variation, and hold is also met at the fast corner. Ports,
+encodings and registers are in the interface specification (``doc/interface.rst``). This page
+describes how the block works and how it is built.
+
+The block is eight copies of one lane tile, ``sauger_tile``, under a top, ``sauger_fpu``. A tile
+holds two lanes of one FMA pipe and the same two lanes of one add pipe. The top holds everything
+that all lanes share: the operand feeders, issue decode and the per-pipe control pipelines, the
+result-bus control, the load-data buffer on four SRAM macros, and the AHB-Lite register block.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Unit
+     - Level
+     - Contents
+   * - ``sauger_fma_lane``
+     - tile
+     - Five-stage fused multiply-add lane with late addend, close and far paths and a rounding
+       dual adder.
+   * - ``sauger_add_lane``
+     - tile
+     - Three-stage close/far adder with leading-one prediction.
+   * - ``sauger_tile``
+     - tile
+     - Two FMA lanes and two add lanes, with their clock gates and isolation.
+   * - ``sauger_feeder``
+     - top
+     - One operand: one-hot AND-OR source mux and a 256-bit operand register (OPR) in eight
+       clock-gated lane groups. There are ten.
+   * - ``sauger_issue_ctrl``
+     - top
+     - Decode of the four issue ports, operand selects and lane enables, control registers sent
+       to the tiles, the FMA pipes' E3 slot history and the protocol checks.
+   * - ``sauger_result_ctrl``
+     - top
+     - Valid, tag and scalar pipelines for the four result buses, and the stage-2 bypass
+       registers when ``BYPASS_DEPTH`` is 2.
+   * - ``sauger_ldb``
+     - top
+     - Load-data buffer control and 512 lane valid bits, over four ``sauger_ldb_ram`` wrappers of
+       the ``fakeregfile_64x64`` macro.
+   * - ``sauger_regs``
+     - top
+     - AHB-Lite slave on ``hclk``, policy register and its synchronizers, activity counters and the
+       snapshot handshake.
+   * - ``sauger_sync``, ``sauger_clock_gate``
+     - both
+     - Synchronizer and integrated clock gate wrappers.
+
+Pipeline
+--------
+
+Cycle ``t`` is the issue cycle. The issue fields arrive 555 ps into it and the register-file
+operands 610 ps into it. Each feeder selects its operand and loads its OPR at the end of ``t``.
+Latency counts from the OPR, so an operation of latency ``L`` loads its result register at the end
+of cycle ``t+L`` and its result is on the bus in cycle ``t+L+1``.
+
+FMA pipe
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Stage
+     - Cycle
+     - Work
+   * - E1
+     - t+1
+     - Unpack and classify, Booth radix-4 recoding of b, partial products, first compressor
+       levels, exponent sum. AND gates in front of the recoders hold the tree at zero unless E1
+       holds a multiply.
+   * - E2
+     - t+2
+     - Rest of the compressor tree and the 48-bit carry-propagate add of the product.
+   * - E3
+     - t+3
+     - Leading-zero count and normalizing shift of the product. Subnormal factors need no stall.
+   * - E4
+     - t+4
+     - The addend enters. Far path: alignment of the smaller operand with sticky. Close path:
+       leading-one prediction and normalization of both operands.
+   * - E5
+     - t+5
+     - Dual adder forming sum and sum+1, rounding by selection, special cases, flags, result
+       register.
+
+The addend skips the tree and joins at E4, following *Fused Multiply-Add with Reduced Latency
+Addition* (the section on the late addend), so a dependent accumulation can issue two cycles
+after its producer. Close and far paths normalize ahead of the dual adder as in *Far and Close
+Path Floating-Point Adder*.
+
+FADD and FSUB in an FMA pipe skip E1 and E2 when they can. Operand a enters E3 in cycle ``t+1`` in
+place of the product, c is held in the addend register and enters E4 in ``t+2``, and the latency is
+3. Every operation passes E3 exactly once. A multiply-class operation issued in ``t-2`` holds E3 in
+``t+1``, so an add issued in ``t`` then takes the long way through E1 and E2 with the tree isolated,
+and has latency 5. The spine decides this from the pipe's own issue history and sends it to the
+tiles as ``ctl_fma_long``. An example on FMA0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 14 52
+
+   * - Issue
+     - Operation
+     - Latency
+     - Reason
+   * - 0
+     - FMUL
+     - 5
+     - multiply class
+   * - 1
+     - FADD
+     - 3
+     - cycle -1 is empty
+   * - 2
+     - FADD
+     - 5
+     - the FMUL of cycle 0 holds E3 in cycle 3
+   * - 3
+     - FADD
+     - 3
+     - the FADD of cycle 1 has latency 3
+   * - 4
+     - FADD
+     - 5
+     - the FADD of cycle 2 has latency 5
+
+The results appear in cycles 6, 5, 8, 7 and 10, so no two meet on the bus.
+
+Add pipe
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Stage
+     - Cycle
+     - Work
+   * - A1
+     - t+1
+     - Exponent difference, swap, far-path alignment with sticky, close-path one-bit alignment.
+   * - A2
+     - t+2
+     - Close-path leading-one prediction and normalization, far-path preparation.
+   * - A3
+     - t+3
+     - Dual adder, rounding, special cases, flags, result register.
+
+Arithmetic
+~~~~~~~~~~
+
+Every lane supports RNE, RTZ, RDN and RUP and produces NV, DZ, OF, UF and NX. Subnormal inputs and
+results are handled in hardware. Tininess is detected after rounding, and UF is raised only when
+the result is tiny and inexact. Every NaN result is 0x7FC00000. NV is raised for a signaling NaN
+input, for the sum of opposite infinities and for zero times infinity, also when the addend is a
+quiet NaN. DZ is never set. The reference model (``model/sauger_fp.py``) defines every result bit.
+
+Operand feeders and bypass
+--------------------------
+
+Each of the ten operands has a one-hot AND-OR mux per bit in front of its OPR. The sources are the
+register-file port, the load-data buffer, bypass stage 1 of each result bus and, with
+``BYPASS_DEPTH`` 2, bypass stage 2. Stage 1 is the bus as driven in the issue cycle, straight from
+the tiles' result registers. Stage 2 is a spine register that holds each bus for one more cycle.
+Peak throughput is the same at either depth. The producer-to-consumer issue distances are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Producer
+     - Distance
+     - Path
+   * - FMA-pipe multiply class or long add
+     - 2
+     - ``late`` addend of an FMA on the same pipe
+   * - Multiply class or long add
+     - 6
+     - bypass stage 1
+   * - Short add (either pipe)
+     - 4
+     - bypass stage 1
+   * - Any
+     - one more than above
+     - bypass stage 2 (depth 2 only)
+
+With no valid issue all selects of an operand are low, so the mux output is zero. This isolates
+the OPR inputs. Each OPR is split into eight 32-bit lane groups, each behind its own clock gate,
+enabled by issue valid, pipe, operand use and lane (lane 0 only for a scalar). A ``late`` addend
+does not load its OPR.
+
+The late forward is lane-local. At E4 the FMA lane takes its own result register in place of the
+addend. The spine checks the rule of the interface specification and counts a protocol error
+when it is broken, and the lane takes the register's value all the same.
+
+A scalar operation activates lane 0 only, so lanes 1 to 7 of its bus keep their previous values.
+Its result may be forwarded to scalar consumers only. The spine keeps, for each bus stage,
+whether the last result seen there was scalar, and counts a protocol error when a vector consumer
+selects such a stage.
+
+Gating policy
+~~~~~~~~~~~~~
+
+The gating policy never changes a result. GATE_EN off for a pipe opens only the gates of stage
+registers whose contents are ignored without a valid (E1 to E4, A1, A2 and the addend pipeline).
+OPR lane groups, result registers and stage-2 bypass registers keep their functional enables,
+because their held values are visible or forwarded. ISO_EN off lets the operands into the
+multiplier tree in every cycle.
+
+Load-data buffer
+----------------
+
+The buffer holds returned load data until its consumer issues: 64 entries of 256 bits in four
+``fakeregfile_64x64`` macros (two-port, 64 words of 64 bits, bit write mask), each behind the
+``sauger_ldb_ram`` wrapper. Macro c holds lanes 2c and 2c+1 and sits in column c. A load transfer
+writes its lanes through the write mask at the end of the accept cycle and sets their valid bits.
+
+The scheduler asks for a read one cycle ahead of the consuming issue. The request's entry goes
+straight from the ``iss_ldb_entry`` port to the macros' read address, and the control compares it
+with the entry that a transfer writes in the same cycle. The macro read is enabled only for an
+entry with a valid lane that is not being written, so the array never sees a read and a write of
+one address in one cycle. The entry's eight valid bits are captured with the request. In the issue
+cycle each lane of the read data is passed only where its captured valid bit is set, so a lane
+that was never written, or was released, reads +0. The release clears all eight valid bits at the
+end of the request cycle, and a transfer's set wins over a release of the same entry.
+
+Register block
+--------------
+
+The AHB-Lite slave runs on ``hclk`` at the east end of the spine. The POLICY register lives on
+``hclk``. Each POLICY bit crosses into the core domain through its own two-stage synchronizer, which
+the core reset returns to the default and which then follows the register continuously, so the
+core copy agrees with the register two to three core cycles after any write or either reset.
+
+Counters, STATUS and the buffer occupancy live in the core domain. A read of one of them raises a
+request on ``hclk`` with the word address held stable. The core side synchronizes the request,
+captures the addressed register into a 32-bit snapshot and raises an acknowledge. The ``hclk``
+side synchronizes the acknowledge, returns the snapshot with OKAY, drops the request and waits for
+the acknowledge to fall before it raises another. The address and the snapshot are held stable
+while the synchronized handshake qualifies them, so neither needs a synchronizer of its own.
+
+The acknowledge synchronizer on ``hclk`` has no reset. After an ``hclk`` reset it still shows the
+true acknowledge, and the slave leaves reset in the state that waits for the acknowledge to fall.
+A read that follows a short ``hclk`` reset therefore always gets a fresh snapshot.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - Clock
+     - Functional
+     - Shift
+     - Domain
+   * - ``core_clk``
+     - 1111 ps
+     - 10 ns
+     - pipes, feeders, load-data buffer, counters
+   * - ``hclk``
+     - 2500 ps
+     - 10 ns
+     - AHB-Lite slave and POLICY
+
+The clocks are asynchronous. The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+100 MHz and ``scan_en`` and ``test_mode`` are held at 1, so every clock gate is open.
+
+Every flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous
+reset. ``hresetn`` is the AHB-Lite bus reset, which the system asserts and releases on ``hclk``
+edges, so the slave uses it directly. ``core_rst_n`` may change at any time. It passes through a
+three-stage synchronizer whose last stage is the internal core reset, and ``ld_ready`` is that
+same flop. ``ld_ready`` is therefore low in exactly the cycles whose closing edge applies the
+reset, and no transfer or issue is accepted in them. Any flop with a synchronous reset behind a
+clock gate has the reset in its gate enable.
+
+A reset of either domain alone leaves the other running. The interface specification lists what
+each clears and the first cycle in which each port accepts a transfer again.
+
+Floorplan
+---------
+
+The tile is a 2:1 rectangle with every pin on its north edge on M5, the even lane's pins in the
+west half, control and clock in the middle and the odd lane's pins in the east half. Inside, each
+lane pair takes one half, with the add lane and the FMA back end near the pin edge and the
+multiplier tree deepest. The tile routes to M6, and its M6 straps are its supply pins.
+
+The top places the tiles in a north and a south row of four, mirrored so that every pin edge faces
+the feeder spine between the rows. North tiles are ``MX`` and south tiles ``R0``. Lane l of every
+pipe lies in column l/2, so the data of one lane stays inside one column. Column c of the spine
+holds the feeder slices for lanes 2c and 2c+1 of all ten operands, macro c (upright, ``R0``,
+with its pin edge toward the slice logic and a 2 um halo) and the stage-2 bypass registers of
+those lanes. The spine centre holds issue decode, the per-pipe control pipelines and the buffer
+control. The register block sits at the east end and the scan ports at the west end.
+
+Operands and issue enter on the north edge, each lane's ``rf_`` bits above its column.
+Results and load data leave on the south edge, below their columns. AHB-Lite is on the east edge.
+The top routes to M7, and over the tiles only M7 is the top's. M8 and M9 carry power, fed from
+bumps of 16 um on a 50 um pitch per rail.
+
+Main sizes
+~~~~~~~~~~
+
+The tile outline is set for 62% starting utilization of its scan-mapped cell area plus taps and
+clock gates. With the planned 24,600 cells and about 3,150 um2 of that area, the core is
+3,150 / 0.62 = 5,080 um2, which at 2:1 gives about 101 x 50.5 um. The flow computes the outline
+from the synthesized netlist and prints it. The top's width is four tiles and three 4 um channels
+plus the margins, about 419 um, and its height two tiles and a spine of about 40 um, about 145 um.
+
+Clock tree
+----------
+
+``core_clk`` enters at the north edge centre and runs down the middle channel to a root buffer in
+the spine's centre. A balanced trunk along the spine ends in one tap per column that drives the
+two tiles' clock pins, the slice's clock gates and flops, and the macro's clocks. The spine sinks
+are delayed to match the tiles' internal insertion, so that tile and spine registers agree within
+30 ps at the slow corner.
+
+Timing budgets
+--------------
+
+Required times take 1111 ps less 35 ps of uncertainty, less the endpoint's setup, less 5% OCV on
+the divergent clock branches and 30 ps of tile-to-spine skew where a path crosses the boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Path
+     - Estimate (ps)
+     - Required (ps)
+   * - ``rf_`` pin, port buffer, mux, OPR
+     - 610 + 165
+     - 1010
+   * - ``iss_`` pin, decode, spine distribution, select, OPR
+     - 555 + 320
+     - 1010
+   * - ``iss_`` pin, decode, OPR clock-gate enable
+     - 555 + 250
+     - 930
+   * - ``iss_ldb`` pin, macro read address with hold delay
+     - 555 + 330
+     - 990
+   * - macro read data, mux, OPR
+     - 380
+     - 1010
+   * - ``ld_`` pin, macro write pins
+     - 445 + 175
+     - 960
+   * - tile result register, tile pin, spine, south pin
+     - 350 + 100 + 500
+     - 1046
+   * - tile result register, spine mux, OPR
+     - 300
+     - 980
+   * - OPR, tile pin, E1
+     - 150 + 550
+     - 980
+   * - result register, late forward, E4
+     - 780
+     - 1040
+
+The tile's port budgets follow: operand and control inputs arrive 200 ps after the clock, and
+the tile presents its results within 350 ps of its clock, which leaves the top about 200 ps to
+carry them to the south pins. Port minimum delays are zero, so the macro inputs fed from ports and
+the OPRs need hold delay at the fast corner.

@@ -1,0 +1,48 @@
+include = "signoff/sauger_tile.limits.toml"
+design = "designs/sauger_tile.json"
+
+[files]
+synth = "build/sauger_tile/1_synth.v"
+odb = "build/sauger_tile/7_final.odb"
+gds = "build/sauger_tile/7_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sauger_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sauger_tile.sdc"]
+
+# Tile port budgets from the top's timing table
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "opr_*"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+output_ns = [0.0, 0.761]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "synthesis"
+reason = "scan flops are mapped in synthesis and stitched by location after placement"
