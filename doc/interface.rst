@@ -88,7 +88,8 @@ There is no ready. An operation presented with ``iss_<pipe>_valid`` high in a cy
      - Entry to read.
    * - ``iss_ldb_release``
      - 1
-     - Clear the entry's eight valid bits at the end of this cycle.
+     - Clear the entry's eight valid bits at the end of the next cycle, the consuming issue
+       cycle.
 
 FMA pipe operations. Every result is rounded once. Zero signs of exact results follow IEEE 754
 for the sum of the signed product and the signed addend as written.
@@ -274,8 +275,9 @@ Load-data buffer behaviour
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The buffer has 64 entries of eight lanes, each lane with a valid bit. A read requested in cycle
-``t-1`` (``iss_ldb_valid``) captures the entry's valid bits at the end of ``t-1``, and its data is an
-operand source in cycle ``t``. A lane whose captured valid bit is clear reads +0.
+``t-1`` (``iss_ldb_valid``) delivers its data as an operand source in cycle ``t``, masked by the
+entry's valid bits as they stand in cycle ``t``. A lane whose valid bit is clear reads +0. A
+release that comes with the request clears the entry's valid bits at the end of cycle ``t``.
 
 .. list-table::
    :header-rows: 1
@@ -291,15 +293,17 @@ operand source in cycle ``t``. A lane whose captured valid bit is clear reads +0
      - That lane reads +0. Buffer lane error.
    * - Transfer to a lane that is already valid
      - The write happens. Buffer overwrite error.
-   * - Release and transfer on one entry in one cycle
-     - Written lanes end valid, the others end clear.
+   * - Release taking effect and transfer on one entry in one cycle
+     - Written lanes end valid, the others end clear. A written lane that was valid counts an
+       overwrite error.
    * - Several consumers select the buffer in one cycle
      - All read the same entry.
    * - Release without a read (``iss_ldb_valid`` low)
      - Ignored.
 
 Protocol errors are counted once per cycle in which any occurs, and each kind sets its sticky
-status bit.
+status bit. A buffer read error and the lane errors of the same read fall in the issue cycle
+``t``.
 
 AHB-Lite register block
 -----------------------
@@ -365,8 +369,9 @@ domains and insert wait states until the snapshot has arrived, typically eight `
    * - 0x10 to 0x2C
      - <pipe>_OPS, <pipe>_LANES
      - core
-     - RO, pipes in the order FMA0, FMA1, ADD0, ADD1. OPS counts completed operations. LANES
-       adds each completed operation's active lanes (8, or 1 for a scalar).
+     - RO. FMA0_OPS at 0x10, FMA0_LANES at 0x14, then FMA1, ADD0 and ADD1 in pairs up to
+       ADD1_LANES at 0x2C. OPS counts completed operations. LANES adds each completed
+       operation's active lanes (8, or 1 for a scalar).
    * - 0x30
      - LDB_WRITES
      - core
@@ -398,7 +403,8 @@ are ignored, and unmapped offsets read zero, with an OKAY response.
      - From the third ``hclk`` rising edge after ``ld_ready`` rises, OKAY. At the second, either
        response. Before, ERROR.
    * - Core reset during a snapshot read
-     - ERROR.
+     - ERROR when the reset reaches ``hclk`` before the acknowledge. A read whose snapshot was
+       taken before the reset can end OKAY with the value from before the reset.
    * - ``hresetn`` during a snapshot read
      - The access is abandoned. The next core-side read waits until the core has seen the old
        request drop, then takes a fresh snapshot.
@@ -414,7 +420,8 @@ A core reset clears every pipe valid, the buffer's valid bits, the result buses,
 the sticky status bits and the core-side handshake. The core copy of POLICY returns to the
 defaults and then follows the register again within three core cycles. A reset of ``hclk`` alone
 returns POLICY to its defaults and abandons any access in flight. Neither reset changes the other
-domain's registers.
+domain's registers. At power-up both resets must overlap for at least three ``hclk`` cycles, so
+that the handshake synchronizers, which have no reset, settle.
 
 ``ld_ready`` is the internal core reset's inverse, taken from the synchronizer's last stage.
 When ``core_rst_n`` rises at least 40 ps before a rising edge of ``core_clk`` (edge 1), ``ld_ready``

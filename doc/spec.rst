@@ -95,10 +95,11 @@ FMA pipe
      - Dual adder forming sum and sum+1, rounding by selection, special cases, flags, result
        register.
 
-The addend skips the tree and joins at E4, following *Fused Multiply-Add with Reduced Latency
-Addition* (the section on the late addend), so a dependent accumulation can issue two cycles
-after its producer. Close and far paths normalize ahead of the dual adder as in *Far and Close
-Path Floating-Point Adder*.
+The addend skips the tree and joins at E4, so a dependent accumulation can issue two cycles after
+its producer. The split into close and far paths that normalize ahead of a combined addition and
+rounding follows *Floating-Point Fused Multiply-Add: Reduced Latency for Floating-Point Addition*
+(Bruguera and Lang), section 3. The add lane's case split follows *Design of an ASIC-Based High
+Speed 32-bit Floating Point Adder* (Deka), section IV.
 
 FADD and FSUB in an FMA pipe skip E1 and E2 when they can. Operand a enters E3 in cycle ``t+1`` in
 place of the product, c is held in the addend register and enters E4 in ``t+2``, and the latency is
@@ -229,12 +230,13 @@ writes its lanes through the write mask at the end of the accept cycle and sets 
 
 The scheduler asks for a read one cycle ahead of the consuming issue. The request's entry goes
 straight from the ``iss_ldb_entry`` port to the macros' read address, and the control compares it
-with the entry that a transfer writes in the same cycle. The macro read is enabled only for an
-entry with a valid lane that is not being written, so the array never sees a read and a write of
-one address in one cycle. The entry's eight valid bits are captured with the request. In the issue
-cycle each lane of the read data is passed only where its captured valid bit is set, so a lane
-that was never written, or was released, reads +0. The release clears all eight valid bits at the
-end of the request cycle, and a transfer's set wins over a release of the same entry.
+with the entry that a transfer writes in the same cycle. The macro read is disabled on a match,
+so the array never sees a read and a write of one address in one cycle. The entry number is
+registered with the request, and the entry's eight valid bits are looked up in the issue cycle,
+off the late request path. Each lane of the read data is passed only where its valid bit is set,
+so a lane that was never written, or was released, reads +0. To keep the lookup valid, a release
+clears the entry's valid bits at the end of the issue cycle rather than the request cycle, and a
+transfer's set wins over a release of the same entry.
 
 Register block
 --------------

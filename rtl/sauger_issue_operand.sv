@@ -1,0 +1,65 @@
+// Source decode and protocol checks of one operand
+module sauger_issue_operand #(
+  parameter int BYPASS_DEPTH = 1,
+  parameter bit LATE_CAPABLE = 1'b0
+) (
+  input  logic       accepted,
+  input  logic       scalar,
+  input  logic       used,
+  input  logic [3:0] source,
+  input  logic [3:0] bus_scalar_stage1,
+  input  logic [3:0] bus_scalar_stage2,
+  input  logic [7:0] ldb_lanes,
+  output logic       select_rf,
+  output logic       select_ldb,
+  output logic [3:0] select_bus1,
+  output logic [3:0] select_bus2,
+  output logic       late,
+  output logic [7:0] lane_enable,
+  output logic       scalar_forward_error,
+  output logic       lane_error
+);
+
+  logic consume;
+  logic late_request;
+  logic load;
+  logic [3:0] used_bus1;
+  logic [3:0] used_bus2;
+
+  // Source selects
+  // The selects leave out the operation's operand use, which would add a level to the latest
+  // path of the spine. An unused operand only toggles its mux, because its register stays closed.
+  assign select_rf = accepted & (source == 4'd0);
+  assign select_ldb = accepted & (source == 4'd1);
+
+  for (genvar bus = 0; bus < 4; bus++) begin : g_bus
+    assign select_bus1[bus] = accepted & (source == 4'(4 + bus));
+    if (BYPASS_DEPTH == 2) begin : g_stage2
+      assign select_bus2[bus] = accepted & (source == 4'(8 + bus));
+    end else begin : g_no_stage2
+      assign select_bus2[bus] = 1'b0;
+    end
+  end
+
+  assign consume = accepted & used;
+
+  if (LATE_CAPABLE) begin : g_late
+    assign late_request = source == 4'd2;
+  end else begin : g_no_late
+    assign late_request = 1'b0;
+  end
+
+  assign late = consume & late_request;
+
+  // Lane enables of the operand register
+  assign load = consume & ~late;
+  assign lane_enable[0] = load;
+  assign lane_enable[7:1] = {7{load & ~scalar}};
+
+  // Checks
+  assign used_bus1 = select_bus1 & {4{used}};
+  assign used_bus2 = select_bus2 & {4{used}};
+  assign scalar_forward_error = ~scalar & (|(used_bus1 & bus_scalar_stage1) | |(used_bus2 & bus_scalar_stage2));
+  assign lane_error = select_ldb & used & (scalar ? ~ldb_lanes[0] : ~&ldb_lanes);
+
+endmodule
