@@ -300,6 +300,9 @@ release that comes with the request clears the entry's valid bits at the end of 
      - All read the same entry.
    * - Release without a read (``iss_ldb_valid`` low)
      - Ignored.
+   * - Release with a read that is a buffer read error
+     - The release still takes effect at the end of cycle ``t``, also on lanes that the
+       conflicting transfer wrote.
 
 Protocol errors are counted once per cycle in which any occurs, and each kind sets its sticky
 status bit. A buffer read error and the lane errors of the same read fall in the issue cycle

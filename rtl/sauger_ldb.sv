@@ -1,9 +1,8 @@
 // Load-data buffer: 64 entries of eight binary32 lanes held in four two-port macros, with the
 // valid bit of every lane kept in flops. A transfer writes its lanes and sets their valid bits at
-// the end of its cycle. A read request reads the macros at the end of its own cycle and captures
-// the entry's valid bits, so in the next cycle the data appears with every invalid lane at +0.
-// The macro read is suppressed for an empty entry and for the entry written in the same cycle,
-// so the macros never see a read during a write of one address.
+// the end of its cycle. A read request goes straight to the macro read address and is registered,
+// and in the next cycle, the issue cycle, the entry's valid bits are looked up to mask the data.
+// A release clears the entry at the end of the issue cycle, so the lookup still sees its lanes.
 module sauger_ldb (
   input  logic         clk,
   input  logic         rst_n,
@@ -23,12 +22,48 @@ module sauger_ldb (
 );
 
   logic [63:0][7:0] lane_valid;
-  logic [63:0]      entry_readable;
-  logic [63:0]      entry_filled;
-  logic [63:0]      entry_emptied;
   logic             write_any;
+  logic             write_conflict;
+  logic             read_enable;
 
   assign write_any = ld_lanes != 8'h00;
+
+  // Read request
+  // The macro read is cut only for the entry written in the same cycle. The valid bits are not
+  // consulted here because read_entry arrives too late for the 64-way lookup.
+  logic        request_read;
+  logic        request_conflict;
+  logic        request_release;
+  logic        request_clk;
+  logic [63:0] request_entry;
+
+  assign write_conflict = ld_fire && ld_entry == read_entry;
+  assign read_enable = read_valid && !write_conflict;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_read <= 1'b0;
+      request_conflict <= 1'b0;
+      request_release <= 1'b0;
+    end else begin
+      request_read <= read_enable;
+      request_conflict <= read_valid && write_conflict;
+      request_release <= read_valid && read_release;
+    end
+  end
+
+  // The entry is held one-hot to keep the issue-cycle lookup a single AND-OR level. It is only
+  // looked at behind the three flags above, so it needs no reset.
+  sauger_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (test_mode),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_entry <= 64'd1 << read_entry;
+  end
 
   // Lane valid bits, one clock gate per entry
   for (genvar entry = 0; entry < 64; entry++) begin : gen_entry
@@ -38,7 +73,7 @@ module sauger_ldb (
     logic [7:0] valid;
 
     assign write_hit = ld_fire && ld_entry == 6'(entry);
-    assign release_hit = read_valid && read_release && read_entry == 6'(entry);
+    assign release_hit = request_release && request_entry[entry];
 
     sauger_clock_gate u_gate (
       .clk         (clk),
@@ -56,31 +91,27 @@ module sauger_ldb (
       end
     end
 
-    // The write_hit term comes from ld_entry, which arrives before read_entry, so a read of
-    // the entry being written is excluded ahead of the late read mux.
     assign lane_valid[entry] = valid;
-    assign entry_readable[entry] = valid != 8'h00 && !write_hit;
-    assign entry_filled[entry] = write_hit && write_any && valid == 8'h00;
-    assign entry_emptied[entry] = release_hit && valid != 8'h00 && !(write_hit && write_any);
   end
 
-  // Read request and protocol errors
+  // Issue-cycle lookup
   logic [7:0] entry_lanes;
-  logic       read_enable;
-  logic [7:0] captured_lanes;
 
-  assign entry_lanes = lane_valid[read_entry];
-  assign read_enable = read_valid && entry_readable[read_entry];
-  assign read_error = read_valid && !read_enable;
-  assign overwrite_error = ld_fire && (lane_valid[ld_entry] & ld_lanes) != 8'h00;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      captured_lanes <= 8'h00;
-    end else begin
-      captured_lanes <= read_enable ? entry_lanes : 8'h00;
+  always_comb begin
+    entry_lanes = 8'h00;
+    for (int entry = 0; entry < 64; entry++) begin
+      entry_lanes = entry_lanes | (request_entry[entry] ? lane_valid[entry] : 8'h00);
     end
   end
+
+  assign read_lanes = request_read ? entry_lanes : 8'h00;
+  assign read_error = request_conflict || (request_read && entry_lanes == 8'h00);
+
+  // Lanes of the entry being written
+  logic [7:0] write_entry_lanes;
+
+  assign write_entry_lanes = lane_valid[ld_entry];
+  assign overwrite_error = ld_fire && (write_entry_lanes & ld_lanes) != 8'h00;
 
   // Macros, two lanes each
   logic [255:0] ram_data;
@@ -131,10 +162,8 @@ module sauger_ldb (
 
   // Read data, invalid lanes forced to +0
   for (genvar lane = 0; lane < 8; lane++) begin : gen_lane
-    assign read_data[32*lane +: 32] = captured_lanes[lane] ? ram_data[32*lane +: 32] : 32'h0000_0000;
+    assign read_data[32*lane +: 32] = read_lanes[lane] ? ram_data[32*lane +: 32] : 32'h0000_0000;
   end
-
-  assign read_lanes = captured_lanes;
 
   // Entries with any valid lane, kept as a count. A popcount of 64 bits takes most of a cycle
   // at the slow corner, so we count the entries that fill and empty instead, one cycle late.
@@ -147,8 +176,8 @@ module sauger_ldb (
       lost <= 1'b0;
       occupancy <= 7'd0;
     end else begin
-      gained <= entry_filled != 64'd0;
-      lost <= entry_emptied != 64'd0;
+      gained <= ld_fire && write_any && write_entry_lanes == 8'h00;
+      lost <= request_release && entry_lanes != 8'h00 && !(ld_fire && write_any && request_entry[ld_entry]);
       occupancy <= occupancy + 7'(gained) - 7'(lost);
     end
   end

@@ -2,7 +2,7 @@
 # Run the load-data buffer unit testbench with Verilator and, four-state, with Icarus
 set -e
 cd "$(dirname "$0")/../.."
-build=build/ldbregs/ldb_tb
+build=${BUILD_DIR:-build/unit/ldb}
 mkdir -p "$build"
 sources="rtl/sauger_ldb.sv rtl/sauger_ldb_ram.sv rtl/sauger_clock_gate.sv
   tests/models/ICGx1_ASAP7_75t_R.v tests/models/fakeregfile_64x64.sv tests/unit/ldb_tb.sv"
@@ -19,6 +19,6 @@ status=0
 for simulator in verilator icarus; do
   echo "$simulator:"
   grep -v '^- ' "$build/run_$simulator.log"
-  grep -v '^- ' "$build/run_$simulator.log" | tail -n 1 | grep -Eq '^[0-9]+ passed, 0 failed$' || status=1
+  grep -v '^- ' "$build/run_$simulator.log" | tail -n 1 | grep -Eq '^[1-9][0-9]* passed, 0 failed$' || status=1
 done
 exit $status
