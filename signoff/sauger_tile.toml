@@ -3,8 +3,8 @@ design = "designs/sauger_tile.json"
 
 [files]
 synth = "build/sauger_tile/1_synth.v"
-odb = "build/sauger_tile/7_final.odb"
-gds = "build/sauger_tile/7_final.gds"
+odb = "build/sauger_tile/7_finish.odb"
+gds = "build/sauger_tile/7_finish.gds"
 
 [[mode]]
 name = "func"
@@ -46,3 +46,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "synthesis"
 reason = "scan flops are mapped in synthesis and stitched by location after placement"
+
+# The top's bench, which tests the tile where it stands, reads the load buffer's macros
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tests/models/fakeregfile_64x64.sv"]

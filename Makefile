@@ -1,0 +1,143 @@
+# Sauger-FPU implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD_DIR ?= build
+THREADS ?= 4
+CORNERS ?= slow
+HOLD_CORNER ?= fast
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(BUILD_DIR)/asap7
+export FLOW_HOME PLATFORM_DIR LIB_DIR THREADS
+
+LEVELS := sauger_tile sauger_fpu
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+# Run-time Liberty copies
+KIT_LIBS := $(filter-out %_250407.lib.gz,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_[SF][SF]_nldm_*.lib.gz))
+LIB_COPIES := $(patsubst %.gz,$(LIB_DIR)/%,$(notdir $(KIT_LIBS)))
+
+$(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@.part && mv $@.part $@
+
+# Stage inputs by content
+# Each stage has an inputs file with the hashes of its scripts, hooks, sources and previous
+# checkpoint. It is rewritten only when a hash changes, so make reruns a stage only then.
+define record_inputs
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@{ sha256sum $(1) && echo "CORNERS=$(CORNERS) HOLD_CORNER=$(HOLD_CORNER) PLATFORM_DIR=$(PLATFORM_DIR)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# A level may list further input files, such as hardened blocks' views, in flow/LEVEL/views.f.
+level_files = flow/platform.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/views.f) \
+  $(if $(wildcard flow/$(1)/views.f),$(shell cat flow/$(1)/views.f))
+openroad_files = $(call level_files,$(1)) flow/open.tcl $(wildcard constraints/$(1)*.sdc)
+
+# Stage command: the tool's output goes to the console and the stage log, and the elapsed time
+# to the stage's time file. Stages from the clock tree on also load the hold corner.
+define run_stage
+	@echo "== $(2) $*"
+	LEVEL=$* BUILD=$(BUILD_DIR)/$* CORNERS="$(strip $(CORNERS) $(if $(filter 5_% 6_% 7_%,$(2)),$(HOLD_CORNER)))" /usr/bin/time -f "$(2) %e s, %M kB" -o $(BUILD_DIR)/$*/logs/$(2).time \
+	  $(1) 2>&1 | tee $(BUILD_DIR)/$*/logs/$(2).log
+	@cat $(BUILD_DIR)/$*/logs/$(2).time
+endef
+
+# 1 Synthesis
+# The RTL list is a command file for read_slang. It names files, and folders (-y) in which a
+# module is found by its file name, so every file in such a folder counts as an input.
+rtl_files = $(sort $(wildcard $(shell awk '$$1 == "-y" {print $$2 "/*.sv"; next} $$1 !~ /^[-+]/ {print $$1}' flow/$(1)/rtl.f)))
+
+$(BUILD_DIR)/%/1_synth.inputs: FORCE
+	$(call record_inputs,$(call level_files,$*) flow/synth.tcl flow/$*/rtl.f $(call rtl_files,$*))
+
+$(BUILD_DIR)/%/1_synth.v: $(BUILD_DIR)/%/1_synth.inputs | $(LIB_COPIES)
+	$(call run_stage,yosys -c flow/synth.tcl,1_synth)
+
+# 2 Floorplan
+$(BUILD_DIR)/%/2_floorplan.inputs: $(BUILD_DIR)/%/1_synth.v FORCE
+	$(call record_inputs,$(call openroad_files,$*) flow/floorplan.tcl $(wildcard flow/$*/floorplan*.tcl flow/$*/pins.tcl) $<)
+
+$(BUILD_DIR)/%/2_floorplan.odb: $(BUILD_DIR)/%/2_floorplan.inputs
+	$(call run_stage,$(OPENROAD) flow/floorplan.tcl,2_floorplan)
+
+# 3 Power grid
+$(BUILD_DIR)/%/3_pdn.inputs: $(BUILD_DIR)/%/2_floorplan.odb FORCE
+	$(call record_inputs,$(call openroad_files,$*) flow/pdn.tcl $(wildcard flow/$*/pdn*.tcl) $<)
+
+$(BUILD_DIR)/%/3_pdn.odb: $(BUILD_DIR)/%/3_pdn.inputs
+	$(call run_stage,$(OPENROAD) flow/pdn.tcl,3_pdn)
+
+# 4 Placement
+$(BUILD_DIR)/%/4_place.inputs: $(BUILD_DIR)/%/3_pdn.odb FORCE
+	$(call record_inputs,$(call openroad_files,$*) flow/place.tcl $(wildcard flow/$*/place*.tcl) $<)
+
+$(BUILD_DIR)/%/4_place.odb: $(BUILD_DIR)/%/4_place.inputs
+	$(call run_stage,$(OPENROAD) flow/place.tcl,4_place)
+
+# 5 Clock tree
+$(BUILD_DIR)/%/5_cts.inputs: $(BUILD_DIR)/%/4_place.odb FORCE
+	$(call record_inputs,$(call openroad_files,$*) flow/cts.tcl $(wildcard flow/$*/cts*.tcl) $<)
+
+$(BUILD_DIR)/%/5_cts.odb: $(BUILD_DIR)/%/5_cts.inputs
+	$(call run_stage,$(OPENROAD) flow/cts.tcl,5_cts)
+
+# 6 Routing
+$(BUILD_DIR)/%/6_route.inputs: $(BUILD_DIR)/%/5_cts.odb FORCE
+	$(call record_inputs,$(call openroad_files,$*) flow/route.tcl $(wildcard flow/$*/route*.tcl) $<)
+
+$(BUILD_DIR)/%/6_route.odb: $(BUILD_DIR)/%/6_route.inputs
+	$(call run_stage,$(OPENROAD) flow/route.tcl,6_route)
+
+# 7 Finishing
+$(BUILD_DIR)/%/7_finish.inputs: $(BUILD_DIR)/%/6_route.odb FORCE
+	$(call record_inputs,$(call openroad_files,$*) flow/finish.tcl $(wildcard flow/$*/finish*.tcl) $<)
+
+$(BUILD_DIR)/%/7_finish.odb: $(BUILD_DIR)/%/7_finish.inputs
+	$(call run_stage,$(OPENROAD) flow/finish.tcl,7_finish)
+
+# Stage targets by level
+$(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD_DIR)/$(level)/1_synth.v))
+$(foreach level,$(LEVELS),$(eval floorplan-$(level): $(BUILD_DIR)/$(level)/2_floorplan.odb))
+$(foreach level,$(LEVELS),$(eval pdn-$(level): $(BUILD_DIR)/$(level)/3_pdn.odb))
+$(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD_DIR)/$(level)/4_place.odb))
+$(foreach level,$(LEVELS),$(eval cts-$(level): $(BUILD_DIR)/$(level)/5_cts.odb))
+$(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD_DIR)/$(level)/6_route.odb))
+$(foreach level,$(LEVELS),$(eval finish-$(level): $(BUILD_DIR)/$(level)/7_finish.odb))
+
+# Views for the level above
+# The abstract and one Liberty a corner are written from the checkpoint VIEW_SOURCE, which is the
+# placement until the level is routed.
+VIEW_SOURCE ?= 4_place
+$(BUILD_DIR)/%/views.inputs: $(BUILD_DIR)/%/$(VIEW_SOURCE).odb FORCE
+	$(call record_inputs,$(call openroad_files,$*) flow/views.tcl $<)
+
+# Views, floorplan and scan check, and cleaning by level
+define level_targets
+$(BUILD_DIR)/$(1)/$(1).lef $(BUILD_DIR)/$(1)/$(1)_slow.lib $(BUILD_DIR)/$(1)/$(1)_fast.lib &: $(BUILD_DIR)/$(1)/views.inputs
+	@echo "== views $(1) from $(VIEW_SOURCE)"
+	LEVEL=$(1) BUILD=$(BUILD_DIR)/$(1) CORNERS=slow VIEW_SOURCE=$(VIEW_SOURCE) \
+	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/$(1)/logs/views_slow.log
+	LEVEL=$(1) BUILD=$(BUILD_DIR)/$(1) CORNERS=fast VIEW_SOURCE=$(VIEW_SOURCE) \
+	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/$(1)/logs/views_fast.log
+
+views-$(1): $(BUILD_DIR)/$(1)/$(1).lef
+
+check-floorplan-$(1): $(BUILD_DIR)/$(1)/4_place.odb
+	CORNERS=$(CORNERS) CHECK_SETTINGS=flow/$(1)/settings.tcl CHECK_FLOORPLAN=$(BUILD_DIR)/$(1)/2_floorplan.odb CHECK_PLACED=$$< \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/$(1)/reports/check_floorplan.txt
+
+clean-$(1):
+	rm -rf $(BUILD_DIR)/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
+
+ci-tile: check-floorplan-sauger_tile
+
+.PHONY: FORCE ci-tile $(foreach stage,synth floorplan pdn place cts route finish views check-floorplan clean,$(addprefix $(stage)-,$(LEVELS)))
+.SECONDARY:
+FORCE:

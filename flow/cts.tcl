@@ -1,0 +1,49 @@
+# Clock tree, then timing repair against propagated clocks
+source flow/open.tcl
+read_db $build/4_place.odb
+read_constraints
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Tree
+# Clock nets are estimated on M5 (19 ohm/um) rather than the kit's blended 51 ohm/um, because the
+# tree is routed on M4 to M6.
+set_wire_rc -clock -layer M5
+hook cts_pre
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable
+set_propagated_clock [all_clocks]
+
+# Port budgets
+# The SDC is read again once the tree exists, so that port delays count from the registers'
+# mean clock arrival.
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+repair_clock_nets
+
+# Repair
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+hook cts_repair
+
+# Legalization
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies $build/reports/5_cts_grid
+
+# Reports
+estimate_parasitics -placement
+report_clock_skew
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $build/reports/5_cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $build/reports/5_cts_hold.rpt
+report_wns
+report_tns
+report_worst_slack -min
+report_design_area
+report_flavours
+
+write_db $build/5_cts.odb

@@ -1,0 +1,3 @@
+-y rtl
++libext+.sv
+rtl/sauger_tile.sv
