@@ -141,3 +141,9 @@ ci-tile: check-floorplan-sauger_tile
 .PHONY: FORCE ci-tile $(foreach stage,synth floorplan pdn place cts route finish views check-floorplan clean,$(addprefix $(stage)-,$(LEVELS)))
 .SECONDARY:
 FORCE:
+
+# Project test suite, as CI runs it
+test:
+	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) scripts/run_tests.sh
+
+.PHONY: test
