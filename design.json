@@ -89,7 +89,8 @@
  "spec": "doc/spec.rst",
  "model": "model/sauger_fp.py",
  "macros": [
-  "fakeregfile_64x64"
+  "fakeregfile_64x64",
+  "sauger_tile"
  ],
  "platform": "asap7",
  "flow": {

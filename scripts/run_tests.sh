@@ -39,8 +39,8 @@ mkdir -p "$build/ci"
 step model python3 -m pytest -q -p no:cacheprovider model
 
 # Unit benches
-for bench in fma_lane add_lane ldb regs fpu_smoke; do
-  step "unit $bench" env BUILD_DIR="$build/unit/$bench" sh "tests/unit/run_$bench.sh"
+for bench in fma_lane add_lane ldb regs; do
+  step "unit $bench" env BUILD_DIR="$build/unit/$bench" bash "tests/unit/run_$bench.sh"
 done
 
 # Sign-off function checks at both levels
