@@ -182,7 +182,8 @@ the pipe's own result register, lane by lane. The source is valid only when all 
 - that producer is a vector operation, or the consumer is scalar.
 
 The register then holds exactly the producer's result, so a dependent accumulation issues two
-cycles after its producer. When any condition fails, the addend is still the register's value at the
+cycles after its producer. On an operation that does not use c (FMUL and code 5), ``late`` is
+ignored like any unused source and counts no error. When any condition fails, the addend is still the register's value at the
 consumer's E4 (cycle ``t+4``, or ``t+2`` for an add of latency 3), and a late-forward protocol error
 is counted for the pipe.
 
@@ -305,8 +306,10 @@ release that comes with the request clears the entry's valid bits at the end of 
        conflicting transfer wrote.
 
 Protocol errors are counted once per cycle in which any occurs, and each kind sets its sticky
-status bit. A buffer read error and the lane errors of the same read fall in the issue cycle
-``t``.
+status bit. Each error belongs to one cycle: an overwrite error to its transfer's cycle, and
+every other error to the issue cycle ``t`` of the operation or read concerned. A read error also
+zeroes every lane, so a consumer of that read also has a lane error, in the same cycle. The
+counter therefore counts an overwrite and a read error in different cycles as two.
 
 AHB-Lite register block
 -----------------------
