@@ -11,7 +11,8 @@ HOLD_CORNER ?= fast
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(BUILD_DIR)/asap7
-export FLOW_HOME PLATFORM_DIR LIB_DIR THREADS
+RTL_PARAMETERS ?=
+export FLOW_HOME PLATFORM_DIR LIB_DIR THREADS RTL_PARAMETERS
 
 LEVELS := sauger_tile sauger_fpu
 OPENROAD := openroad -exit -no_init -threads $(THREADS)

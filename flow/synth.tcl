@@ -11,7 +11,14 @@ foreach file $slow_liberty {
 }
 
 # Elaboration
-read_slang --top $design_name --threads $::env(THREADS) -f $rtl_list
+# Top-level parameter overrides, such as BYPASS_DEPTH=2 for a trial of the other depth
+set parameters {}
+foreach assignment [split [expr {[info exists ::env(RTL_PARAMETERS)] ? $::env(RTL_PARAMETERS) : ""}]] {
+  if {$assignment ne ""} {
+    lappend parameters -G $assignment
+  }
+}
+read_slang --top $design_name --threads $::env(THREADS) {*}$parameters -f $rtl_list
 hierarchy -check -top $design_name
 
 # Generic synthesis

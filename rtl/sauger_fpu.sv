@@ -391,10 +391,16 @@ module sauger_fpu #(
   assign res_fma1_data = fma_result_data[1];
   assign res_add0_data = add_result_data[0];
   assign res_add1_data = add_result_data[1];
-  assign res_fma0_flags = fma_result_flags[0];
-  assign res_fma1_flags = fma_result_flags[1];
-  assign res_add0_flags = add_result_flags[0];
-  assign res_add1_flags = add_result_flags[1];
+  // Flags that never rise
+  // DZ is never set, and a tiny sum is always exact, so an add never raises UF. These bus bits
+  // are tied here rather than taken from the tiles, whose constant outputs have no timing arc.
+  localparam logic [39:0] FMA_FLAG_MASK = {8{5'b10111}};
+  localparam logic [39:0] ADD_FLAG_MASK = {8{5'b10101}};
+
+  assign res_fma0_flags = fma_result_flags[0] & FMA_FLAG_MASK;
+  assign res_fma1_flags = fma_result_flags[1] & FMA_FLAG_MASK;
+  assign res_add0_flags = add_result_flags[0] & ADD_FLAG_MASK;
+  assign res_add1_flags = add_result_flags[1] & ADD_FLAG_MASK;
   assign bus_data = {res_add1_data, res_add0_data, res_fma1_data, res_fma0_data};
 
   sauger_result_ctrl #(
