@@ -1,0 +1,30 @@
+Runs
+====
+
+Each row is a run that decided something. WNS and TNS are setup at SS with 5% derates and
+35 ps uncertainty; hold is at FF once a clock tree exists. Placed cells exclude taps, fill and
+hard macros. Pictures are in this folder beside each record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - R01
+     - tile
+     - placement
+     - +29.1
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 24,106
+     - 3,051
