@@ -43,6 +43,9 @@ for bench in fma_lane add_lane ldb regs; do
   step "unit $bench" env BUILD_DIR="$build/unit/$bench" bash "tests/unit/run_$bench.sh"
 done
 
+# Four-state reset simulation of the top
+step "reset x check" env BUILD_DIR="$build" bash scripts/check_reset_x.sh
+
 # Sign-off function checks at both levels
 step "signoff lock" signoff lock
 for level in sauger_tile sauger_fpu; do
@@ -52,6 +55,9 @@ done
 
 # Tile through global placement, with its floorplan check
 step "flow tile" make ci-tile BUILD_DIR="$build" THREADS="$threads"
+
+# Cell targets of the placed tile
+step "tile targets" python3 scripts/check_targets.py "$build/sauger_tile/4_place.odb"
 
 # Top synthesis for its early check
 step "flow top synthesis" make synth-sauger_fpu BUILD_DIR="$build" THREADS="$threads"
