@@ -36,6 +36,32 @@ modes = ["func"]
 output_ns = [0.0, 0.761]
 
 [[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+
+# In shift the functional ports keep their functional arrival, against the 10 ns clock
+[[timing.port]]
+name = "opr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["shift"]
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+output_ns = [0.0, 9.650]
+
+[[timing.port]]
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
@@ -46,6 +72,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "synthesis"
 reason = "scan flops are mapped in synthesis and stitched by location after placement"
+
+# A tiny sum is always exact, so the add lanes never flag underflow, and neither lane divides.
+[[allow]]
+what = "constant_output"
+names = ["res_add_flags[1]", "res_add_flags[3]", "res_add_flags[6]", "res_add_flags[8]", "res_fma_flags[3]", "res_fma_flags[8]"]
+reason = "the add lanes' UF and DZ bits and the FMA lanes' DZ bits are constant 0 by IEEE 754"
 
 # The top's bench, which tests the tile where it stands, reads the load buffer's macros
 [[macro]]

@@ -378,4 +378,138 @@ package sauger_fp_ref;
 
   endclass
 
+  // Operands whose sum nearly cancels, so that the exact result's leading one falls far below
+  // the operands' own
+  class cancelling_operands;
+
+    static function logic [31:0] random_exponent_float(logic [22:0] fraction);
+      return {1'($urandom), 8'(120 + operand_values::random_below(15)), fraction};
+    endfunction
+
+    // Addend that cancels the product of an FMA-pipe operation to within offset units in the last
+    // place of the product truncated to single precision
+    static function logic [31:0] addend(logic [2:0] op, logic [31:0] a, logic [31:0] b,
+                                        int offset);
+      fp_result_t product;
+      logic [31:0] magnitude;
+      product = lane_arithmetic::fma_pipe_op(3'd4, RM_RTZ, a, b, 32'd0);
+      magnitude = {1'b0, product.value[30:0]} + 32'(offset);
+      return {product.value[31] ^ (op == 3'd0 || op == 3'd3), magnitude[30:0]};
+    endfunction
+
+    // Second operand of an add that cancels a to within offset units in its last place
+    static function logic [31:0] add_partner(logic subtract, logic [31:0] a, int offset);
+      logic [31:0] magnitude;
+      magnitude = {1'b0, a[30:0]} + 32'(offset);
+      return {a[31] ^ !subtract, magnitude[30:0]};
+    endfunction
+
+    // Offset of random size below 2^24 units, either sign
+    static function int random_offset();
+      int size;
+      size = operand_values::random_below(24);
+      return ((1 << size) + operand_values::random_below(1 << size))
+             * (operand_values::random_below(2) == 0 ? 1 : -1);
+    endfunction
+
+    // Product whose bits below single precision have their leading one at bit 23 - m + r of the
+    // 48-bit significand product (24 - m + r for a product of 2 or more). b is 1 + 2^-m in
+    // family 0 and 2 - 2^(1-m) in family 1, and the low m bits of a set the bits that remain.
+    // With addend_larger the addend is one unit above the truncated product, so the difference
+    // has the other sign.
+    static function void low_residual(input int family, input logic addend_larger, input int m,
+                                      input int r, input logic [2:0] op, output logic [31:0] a,
+                                      output logic [31:0] b, output logic [31:0] c);
+      logic [22:0] fraction;
+      logic [22:0] low_mask;
+      logic [23:0] low;
+      logic [23:0] residual;
+      residual = 24'((1 << r) + operand_values::random_below(1 << r));
+      low_mask = 23'((1 << m) - 1);
+      fraction = 23'($urandom);
+      if (family == 0) begin
+        b = random_exponent_float(23'(1) << (23 - m));
+        if (m <= 20) begin
+          fraction[22:21] = 2'b00;
+        end else if (m <= 22) begin
+          fraction[22] = 1'b0;
+        end
+        low = addend_larger ? 24'(1 << m) - residual : residual;
+      end else begin
+        b = random_exponent_float(23'((1 << 23) - (1 << (24 - m))));
+        if (m <= 22) begin
+          fraction[22] = 1'b1;
+        end
+        low = addend_larger ? residual : 24'(1 << m) - residual;
+      end
+      fraction = (fraction & ~low_mask) | (low[22:0] & low_mask);
+      a = random_exponent_float(fraction);
+      c = addend(op, a, b, addend_larger ? 1 : 0);
+    endfunction
+
+    // Product near a power of two and an addend just across that power, so that the exponents
+    // differ and the sum still cancels. large_a and large_b draw fractions near one rather than
+    // near zero, and the addend lies within 2^size units of the power.
+    static function void across_binade(input logic large_a, input logic large_b, input int size,
+                                       input logic [2:0] op, output logic [31:0] a,
+                                       output logic [31:0] b, output logic [31:0] c);
+      fp_result_t product;
+      logic [22:0] fraction;
+      logic [31:0] power;
+      logic [31:0] magnitude;
+      int distance;
+      fraction = 23'(operand_values::random_below(1 << operand_values::random_below(24)));
+      a = random_exponent_float(large_a ? ~fraction : fraction);
+      fraction = 23'(operand_values::random_below(1 << operand_values::random_below(24)));
+      b = random_exponent_float(large_b ? ~fraction : fraction);
+      product = lane_arithmetic::fma_pipe_op(3'd4, RM_RTZ, a, b, 32'd0);
+      distance = operand_values::random_below(1 << size);
+      if (product.value[22]) begin
+        power = {1'b0, product.value[30:23] + 8'd1, 23'd0};
+        magnitude = power + 32'(distance);
+      end else begin
+        power = {1'b0, product.value[30:23], 23'd0};
+        magnitude = power - 32'(distance + 1);
+      end
+      c = {product.value[31] ^ (op == 3'd0 || op == 3'd3), magnitude[30:0]};
+    endfunction
+
+    // Subnormal factor with the given number of leading zeros in its fraction, so that an addend
+    // that cancels the product lies that many binades behind the product's nominal exponent.
+    // Small low bits in a leave a short residual below the addend's last place, and kind 3 makes
+    // b a power of two, so that the sum cancels exactly.
+    static function void subnormal_product(input int zeros, input int kind, input logic [2:0] op,
+                                           output logic [31:0] a, output logic [31:0] b,
+                                           output logic [31:0] c);
+      logic [22:0] fraction;
+      logic [22:0] low_mask;
+      int m;
+      m = operand_values::random_below(23 - zeros);
+      low_mask = 23'((1 << m) - 1);
+      fraction = (23'($urandom) & 23'((1 << (22 - zeros)) - 1)) | (23'(1) << (22 - zeros));
+      fraction = (fraction & ~low_mask)
+                 | (23'(operand_values::random_below(1 << operand_values::random_below(m + 1)))
+                    & low_mask);
+      a = {1'($urandom), 8'd0, fraction};
+      b = {1'($urandom), 8'(128 + zeros + operand_values::random_below(40)),
+           (operand_values::random_below(2) == 0) ? 23'(1) << operand_values::random_below(23)
+                                                  : 23'($urandom)};
+      if (kind == 3) begin
+        b[22:0] = 23'd0;
+      end
+      if (operand_values::random_below(2) == 0) begin
+        fraction = a[22:0];
+        a = b;
+        b = {b[31], 8'd0, fraction};
+      end
+      case (kind)
+        0: c = addend(op, a, b, 0);
+        1: c = addend(op, a, b, 1);
+        2: c = addend(op, a, b, random_offset());
+        default: c = addend(op, a, b, 0);
+      endcase
+    endfunction
+
+  endclass
+
 endpackage

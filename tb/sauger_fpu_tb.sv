@@ -410,7 +410,9 @@ module sauger_fpu_tb;
   logic [63:0][255:0] ldb_data;
   logic [7:0]         capture_valid;
   logic [255:0]       capture_data;
-  logic               capture_ambiguous;
+  logic               capture_error;
+  logic               release_pending;
+  logic [5:0]         release_entry;
 
   // Register block
   logic [31:0] policy;
@@ -418,13 +420,9 @@ module sauger_fpu_tb;
   logic [3:0][31:0] count_lanes;
   logic [31:0] count_ldb_writes;
   logic [31:0] count_ldb_reads;
-  logic [5:0]  sticky_must;
-  logic [5:0]  sticky_may;
-  int          errors_upper;
-  int          errors_lower_closed;
-  int          cluster_count [6];
-  int          cluster_last;
-  int          error_last_cycle [6];
+  logic [5:0]  sticky;
+  int          error_cycles;
+  int          error_cycle_last;
 
   // Window for results per cycle
   int window_first;
@@ -456,30 +454,14 @@ module sauger_fpu_tb;
     return count;
   endfunction
 
-  function automatic int errors_lower();
-    int largest = 0;
-    for (int kind = 0; kind < 6; kind++) begin
-      if (cluster_count[kind] > largest) begin
-        largest = cluster_count[kind];
-      end
-    end
-    return errors_lower_closed + largest;
-  endfunction
-
   task automatic clear_counters();
     count_ops = '0;
     count_lanes = '0;
     count_ldb_writes = '0;
     count_ldb_reads = '0;
-    sticky_must = '0;
-    sticky_may = '0;
-    errors_upper = 0;
-    errors_lower_closed = 0;
-    cluster_last = -100;
-    for (int kind = 0; kind < 6; kind++) begin
-      cluster_count[kind] = 0;
-      error_last_cycle[kind] = -100;
-    end
+    sticky = '0;
+    error_cycles = 0;
+    error_cycle_last = -100;
   endtask
 
   task automatic apply_core_reset();
@@ -501,7 +483,9 @@ module sauger_fpu_tb;
     ldb_valid = '0;
     capture_valid = '0;
     capture_data = '0;
-    capture_ambiguous = 1'b0;
+    capture_error = 1'b0;
+    release_pending = 1'b0;
+    release_entry = '0;
     clear_counters();
   endtask
 
@@ -528,37 +512,15 @@ module sauger_fpu_tb;
     clear_stim();
   endtask
 
-  // A protocol error of one kind in this cycle. Kinds may be counted in different pipeline
-  // stages, so the counter is bounded. Each kind's own cycles stay distinct, and kinds within a
-  // few cycles of each other may share a counted cycle.
-  task automatic error_event(int kind, logic definite);
-    int largest;
+  // A protocol error of one kind, belonging to the current cycle
+  task automatic error_event(int kind);
     if (policy[9]) begin
       return;
     end
-    if (definite) begin
-      sticky_must[kind] = 1'b1;
-    end else begin
-      sticky_may[kind] = 1'b1;
-    end
-    if (!policy[8] || error_last_cycle[kind] == cycle) begin
-      return;
-    end
-    error_last_cycle[kind] = cycle;
-    errors_upper++;
-    if (definite) begin
-      if (cycle > cluster_last + 8) begin
-        largest = 0;
-        for (int other = 0; other < 6; other++) begin
-          if (cluster_count[other] > largest) begin
-            largest = cluster_count[other];
-          end
-          cluster_count[other] = 0;
-        end
-        errors_lower_closed += largest;
-      end
-      cluster_count[kind]++;
-      cluster_last = cycle;
+    sticky[kind] = 1'b1;
+    if (policy[8] && error_cycle_last != cycle) begin
+      error_cycles++;
+      error_cycle_last = cycle;
     end
   endtask
 
@@ -576,20 +538,20 @@ module sauger_fpu_tb;
         if (capture_valid[lane]) begin
           value[32*lane +: 32] = capture_data[32*lane +: 32];
         end else if (!issue.scalar || lane == 0) begin
-          error_event(ERR_LDB_LANE, !capture_ambiguous);
+          error_event(ERR_LDB_LANE);
         end
       end
     end else if (source >= SRC_STAGE1 && source < SRC_STAGE2) begin
       bus = int'(source - SRC_STAGE1);
       value = bus_data[bus];
       if (!issue.scalar && bus_scalar[bus]) begin
-        error_event(ERR_SCALAR_FWD, 1'b1);
+        error_event(ERR_SCALAR_FWD);
       end
     end else if (source >= SRC_STAGE2 && source < 4'd12 && bypass_depth == 2) begin
       bus = int'(source - SRC_STAGE2);
       value = bus_data_prev[bus];
       if (!issue.scalar && bus_scalar_prev[bus]) begin
-        error_event(ERR_SCALAR_FWD, 1'b1);
+        error_event(ERR_SCALAR_FWD);
       end
     end
   endtask
@@ -639,7 +601,7 @@ module sauger_fpu_tb;
     if (pipe < ADD0 && used[OPERAND_C] && issue.src[OPERAND_C] == SRC_LATE) begin
       operation.late = 1'b1;
       if (!late_valid(pipe, issue.op, issue.scalar)) begin
-        error_event(ERR_LATE_FMA0 + pipe, 1'b1);
+        error_event(ERR_LATE_FMA0 + pipe);
       end
     end
     slot = (cycle + latency) % 8;
@@ -649,51 +611,56 @@ module sauger_fpu_tb;
     flight[pipe][slot] = operation;
   endtask
 
+  // The buffer at the end of the current cycle. A read requested now is masked by the valid bits
+  // as they stand in the next cycle, its issue cycle, and its release acts at the end of that
+  // cycle, after this cycle's pending release and transfer.
   task automatic buffer_edge(logic ready);
-    logic [7:0] new_valid;
-    logic [255:0] new_data;
-    logic new_ambiguous;
-    new_valid = '0;
-    new_data = '0;
-    new_ambiguous = 1'b0;
-    if (ready) begin
-      if (stim_ldb_valid) begin
-        if (counting()) begin
-          count_ldb_reads++;
-        end
-        if (stim_ld_valid && stim_ld_entry == stim_ldb_entry) begin
-          error_event(ERR_LDB_READ, 1'b1);
-          new_ambiguous = 1'b1;
-        end else if (ldb_valid[stim_ldb_entry] == 8'd0) begin
-          error_event(ERR_LDB_READ, 1'b1);
-        end else begin
-          new_valid = ldb_valid[stim_ldb_entry];
-          new_data = ldb_data[stim_ldb_entry];
-        end
+    logic request;
+    logic conflict;
+    request = ready && stim_ldb_valid;
+    conflict = request && stim_ld_valid && stim_ld_entry == stim_ldb_entry;
+    if (request && counting()) begin
+      count_ldb_reads++;
+    end
+
+    // Transfer against the valid bits of this cycle, then the release, then the transfer's set
+    if (ready && stim_ld_valid) begin
+      if (counting()) begin
+        count_ldb_writes++;
       end
-      if (stim_ld_valid) begin
-        if (counting()) begin
-          count_ldb_writes++;
-        end
-        if ((ldb_valid[stim_ld_entry] & stim_ld_lanes) != 8'd0) begin
-          error_event(ERR_LDB_OVERWRITE, 1'b1);
-        end
+      if ((ldb_valid[stim_ld_entry] & stim_ld_lanes) != 8'd0) begin
+        error_event(ERR_LDB_OVERWRITE);
       end
-      if (stim_ldb_valid && stim_ldb_release) begin
-        ldb_valid[stim_ldb_entry] = 8'd0;
-      end
-      if (stim_ld_valid) begin
-        ldb_valid[stim_ld_entry] = ldb_valid[stim_ld_entry] | stim_ld_lanes;
-        for (int lane = 0; lane < 8; lane++) begin
-          if (stim_ld_lanes[lane]) begin
-            ldb_data[stim_ld_entry][32*lane +: 32] = stim_ld_data[32*lane +: 32];
-          end
+    end
+    if (release_pending) begin
+      ldb_valid[release_entry] = 8'd0;
+    end
+    if (ready && stim_ld_valid) begin
+      ldb_valid[stim_ld_entry] = ldb_valid[stim_ld_entry] | stim_ld_lanes;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (stim_ld_lanes[lane]) begin
+          ldb_data[stim_ld_entry][32*lane +: 32] = stim_ld_data[32*lane +: 32];
         end
       end
     end
-    capture_valid = new_valid;
-    capture_data = new_data;
-    capture_ambiguous = new_ambiguous;
+
+    // Read data of the next cycle
+    capture_valid = '0;
+    capture_data = '0;
+    capture_error = 1'b0;
+    if (request) begin
+      if (!conflict) begin
+        capture_valid = ldb_valid[stim_ldb_entry];
+      end
+      capture_error = capture_valid == 8'd0;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (capture_valid[lane]) begin
+          capture_data[32*lane +: 32] = ldb_data[stim_ldb_entry][32*lane +: 32];
+        end
+      end
+    end
+    release_pending = request && stim_ldb_release;
+    release_entry = stim_ldb_entry;
   endtask
 
   // State at the end of the current cycle
@@ -710,6 +677,9 @@ module sauger_fpu_tb;
     int latency;
 
     ready = model_ready();
+    if (capture_error) begin
+      error_event(ERR_LDB_READ);
+    end
     next_data = bus_data;
     next_flags = bus_flags;
     next_tag_bus = bus_tag;
@@ -955,8 +925,7 @@ module sauger_fpu_tb;
       return SRC_RF;
     end
     if (pick < 62) begin
-      if (breaking || (!capture_ambiguous
-                       && (scalar ? capture_valid[0] : capture_valid == 8'hFF))) begin
+      if (breaking || (scalar ? capture_valid[0] : capture_valid == 8'hFF)) begin
         return SRC_LDB;
       end
       return SRC_RF;
@@ -989,7 +958,9 @@ module sauger_fpu_tb;
     logic [2:0] used;
     logic [3:0] source [3];
     logic [255:0] value [3];
-    fp_result_t product;
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
     op = (pipe < ADD0) ? random_fma_op() : 3'(random_below(2));
     scalar = random_below(100) < scalar_percent;
     used = operand_use(pipe, op);
@@ -999,22 +970,42 @@ module sauger_fpu_tb;
         source[operand] = random_source(pipe, operand, op, scalar, error_percent);
       end else begin
         source[operand] = 4'($urandom);
-        if (source[operand] == SRC_LATE) begin
-          source[operand] = 4'd3;
+      end
+    end
+    // Sums that cancel, exactly or nearly, exercise the close path
+    if (pipe < ADD0 && used == 3'b111 && random_below(100) < 10) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (random_below(2) == 0) begin
+          if (random_below(2) == 0) begin
+            cancelling_operands::across_binade(1'(random_below(2)), 1'(random_below(2)),
+                                               random_below(24), op, a, b, c);
+          end else begin
+            cancelling_operands::subnormal_product(random_below(23), random_below(4), op, a, b,
+                                                   c);
+          end
+          value[OPERAND_A][32*lane +: 32] = a;
+          value[OPERAND_B][32*lane +: 32] = b;
+          value[OPERAND_C][32*lane +: 32] = c;
+        end else begin
+          value[OPERAND_C][32*lane +: 32] = cancelling_operands::addend(
+              op, lane_of(value[OPERAND_A], lane), lane_of(value[OPERAND_B], lane),
+              (random_below(2) == 0) ? 0 : cancelling_operands::random_offset());
         end
       end
     end
-    // Products that cancel the addend exercise the close path
-    if (pipe < ADD0 && used == 3'b111 && random_below(100) < 10) begin
+    if (used == 3'b101 && random_below(100) < 10) begin
       for (int lane = 0; lane < 8; lane++) begin
-        product = lane_arithmetic::fma_pipe_op(OP_FMUL, 2'(random_below(4)),
-                                               lane_of(value[OPERAND_A], lane),
-                                               lane_of(value[OPERAND_B], lane), 0);
-        value[OPERAND_C][32*lane +: 32] = product.value ^ {op == OP_FMA || op == OP_FNMS, 31'd0};
+        value[OPERAND_C][32*lane +: 32] = cancelling_operands::add_partner(
+            op[0], lane_of(value[OPERAND_A], lane),
+            (random_below(2) == 0) ? 0 : cancelling_operands::random_offset());
       end
     end
     if (pipe >= ADD0 && random_below(100) < 10) begin
-      value[OPERAND_B] = value[OPERAND_A] ^ splat({op[0] == 1'b0, 31'd0});
+      for (int lane = 0; lane < 8; lane++) begin
+        value[OPERAND_B][32*lane +: 32] = cancelling_operands::add_partner(
+            op[0], lane_of(value[OPERAND_A], lane),
+            (random_below(2) == 0) ? 0 : cancelling_operands::random_offset());
+      end
     end
     issue(pipe, op, 2'(random_below(4)), scalar, source[0], source[1], source[2], value[0],
           value[1], value[2]);
@@ -1022,7 +1013,7 @@ module sauger_fpu_tb;
   endtask
 
   // Random buffer traffic for one cycle. Without errors, writes go to free lanes, and reads go to
-  // entries that hold data and are not written in the same cycle.
+  // entries that hold data, are not written in the same cycle and are not released at its end.
   task automatic random_buffer(int read_percent, int write_percent, int error_percent);
     int entry;
     int start;
@@ -1053,7 +1044,8 @@ module sauger_fpu_tb;
       found = 1'b0;
       for (int offset = 0; offset < 64 && !found; offset++) begin
         entry = (start + offset) % 64;
-        if ((ldb_valid[entry] != 8'd0 && !(stim_ld_valid && stim_ld_entry == 6'(entry)))
+        if ((ldb_valid[entry] != 8'd0 && !(stim_ld_valid && stim_ld_entry == 6'(entry))
+             && !(release_pending && release_entry == 6'(entry)))
             || random_below(100) < error_percent) begin
           found = 1'b1;
         end
@@ -1181,13 +1173,13 @@ module sauger_fpu_tb;
     end
   endtask
 
-  // Expected value of a register from the model (bounds for the error counter and the sticky bits)
+  // Expected value of a register from the model
   function automatic logic [31:0] expected_register(logic [11:0] address);
     logic [11:0] word;
     word = {address[11:2], 2'b00};
     if (word == REG_POLICY) return policy;
     if (word == REG_STATUS) begin
-      return {6'd0, policy[9:0], 1'b0, 7'(ldb_occupancy()), 2'd0, sticky_must};
+      return {6'd0, policy[9:0], 1'b0, 7'(ldb_occupancy()), 2'd0, sticky};
     end
     for (int pipe = 0; pipe < 4; pipe++) begin
       if (word == reg_ops(pipe)) return count_ops[pipe];
@@ -1195,7 +1187,7 @@ module sauger_fpu_tb;
     end
     if (word == REG_LDB_WRITES) return count_ldb_writes;
     if (word == REG_LDB_READS) return count_ldb_reads;
-    if (word == REG_PROTOCOL_ERRORS) return 32'(errors_lower());
+    if (word == REG_PROTOCOL_ERRORS) return 32'(error_cycles);
     return 32'd0;
   endfunction
 
@@ -1212,17 +1204,7 @@ module sauger_fpu_tb;
     if (word == REG_POLICY && waits != 0) begin
       fail($sformatf("%s: POLICY read took %0d wait states", name, waits));
     end
-    if (word == REG_PROTOCOL_ERRORS) begin
-      if (int'(value) < errors_lower() || int'(value) > errors_upper) begin
-        fail($sformatf("%s: PROTOCOL_ERRORS expected %0d to %0d got %0d", name, errors_lower(),
-                       errors_upper, value));
-      end
-    end else if (word == REG_STATUS) begin
-      if ((value & ~{26'd0, sticky_may}) !== expected) begin
-        fail($sformatf("%s: STATUS expected %08h (may also set %02h) got %08h", name, expected,
-                       sticky_may, value));
-      end
-    end else if (value !== expected) begin
+    if (value !== expected) begin
       fail($sformatf("%s: register %03h expected %08h got %08h", name, address, expected, value));
     end
   endtask
@@ -1349,15 +1331,15 @@ module sauger_fpu_tb;
   endtask
 
   // Sticky bits and counted cycles since the last clear, then clear them
-  task automatic check_errors(string name, logic [5:0] bits, int fewest, int most);
+  task automatic check_errors(string name, logic [5:0] bits, int cycles);
     steps(10);
-    if (sticky_must != bits || sticky_may != 6'd0) begin
+    if (sticky != bits) begin
       fail($sformatf("bench model: %s predicts sticky bits %06b, case expects %06b", name,
-                     sticky_must, bits));
+                     sticky, bits));
     end
-    if (errors_lower() != fewest || errors_upper != most) begin
-      fail($sformatf("bench model: %s predicts %0d to %0d error cycles, case expects %0d to %0d",
-                     name, errors_lower(), errors_upper, fewest, most));
+    if (error_cycles != cycles) begin
+      fail($sformatf("bench model: %s predicts %0d error cycles, case expects %0d", name,
+                     error_cycles, cycles));
     end
     check_register(REG_STATUS, name);
     check_register(REG_PROTOCOL_ERRORS, name);
@@ -1634,6 +1616,141 @@ module sauger_fpu_tb;
     expectations_done();
   endtask
 
+  // An exact zero product keeps the sign of a xor b in every rounding mode
+  task automatic directed_fmul_zero();
+    logic [255:0] a;
+    logic [255:0] b;
+    logic [255:0] expected;
+    logic [31:0] other;
+    for (int rm = 0; rm < 4; rm++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        other = random_float(MIX_NORMAL);
+        a[32*lane +: 32] = {lane[0], (lane < 4) ? 31'd0 : other[30:0]};
+        b[32*lane +: 32] = {lane[1], (lane == 2 || lane == 3) ? other[30:0] : 31'd0};
+        expected[32*lane +: 32] = {lane[0] ^ lane[1], 31'd0};
+      end
+      issue(FMA0, OP_FMUL, 2'(rm), 1'b0, SRC_RF, SRC_RF, SRC_RF, a, b, random_vector(MIX_WIDE));
+      issue(FMA1, OP_FMUL_RESERVED, 2'(rm), 1'b0, SRC_RF, SRC_RF, SRC_RF, b, a,
+            random_vector(MIX_WIDE));
+      expect_result($sformatf("FMUL zero product sign in rounding mode %0d", rm), FMA0, cycle + 6,
+                    expected, 8'hFF);
+      expect_result($sformatf("code 5 zero product sign in rounding mode %0d", rm), FMA1,
+                    cycle + 6, expected, 8'hFF);
+      step();
+    end
+    steps(8);
+    expectations_done();
+  endtask
+
+  // Sums that nearly cancel, with the exact result's leading one at every position below the
+  // operands' own, in every lane
+  task automatic directed_cancellation();
+    int key_family [$];
+    int key_larger [$];
+    int key_shift [$];
+    int key_position [$];
+    int next;
+    int add_case;
+    logic [2:0] op;
+    logic [255:0] operand [3];
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+
+    // Low residuals by family, sign, m and r, upper residuals by offset size (family 2), addends
+    // across a power of two by the fraction sizes of a and b and the distance (family 3), and
+    // products of a subnormal factor by its leading zeros and the addend's offset (family 4)
+    for (int family = 0; family < 2; family++) begin
+      for (int larger = 0; larger < 2; larger++) begin
+        for (int m = 2; m <= 23; m++) begin
+          for (int r = 0; r < m; r++) begin
+            key_family.push_back(family);
+            key_larger.push_back(larger);
+            key_shift.push_back(m);
+            key_position.push_back(r);
+          end
+        end
+      end
+    end
+    for (int size = 0; size < 24; size++) begin
+      for (int sign = 0; sign < 4; sign++) begin
+        key_family.push_back(2);
+        key_larger.push_back(sign % 2);
+        key_shift.push_back(size);
+        key_position.push_back(0);
+      end
+      for (int sizes = 0; sizes < 8; sizes++) begin
+        key_family.push_back(3);
+        key_larger.push_back(sizes % 2);
+        key_shift.push_back(size);
+        key_position.push_back((sizes / 2) % 2);
+      end
+    end
+    for (int zeros = 0; zeros < 23; zeros++) begin
+      for (int kind = 0; kind < 8; kind++) begin
+        key_family.push_back(4);
+        key_larger.push_back(0);
+        key_shift.push_back(zeros);
+        key_position.push_back(kind % 4);
+      end
+    end
+
+    next = 0;
+    add_case = 0;
+    while (next < key_family.size()) begin
+      for (int pipe = 0; pipe < 4; pipe++) begin
+        if (pipe < ADD0 && add_case % 5 != 4 && next < key_family.size()) begin
+          op = 3'(random_below(4));
+          for (int lane = 0; lane < 8; lane++) begin
+            if (key_family[next] < 2) begin
+              cancelling_operands::low_residual(key_family[next], key_larger[next] == 1,
+                                                key_shift[next], key_position[next], op, a, b,
+                                                c);
+            end else if (key_family[next] == 4) begin
+              cancelling_operands::subnormal_product(key_shift[next], key_position[next], op, a,
+                                                     b, c);
+            end else if (key_family[next] == 3) begin
+              cancelling_operands::across_binade(key_larger[next] == 1, key_position[next] == 1,
+                                                 key_shift[next], op, a, b, c);
+            end else begin
+              a = random_float(MIX_NORMAL);
+              b = random_float(MIX_FACTOR);
+              c = cancelling_operands::addend(op, a, b,
+                                              ((1 << key_shift[next])
+                                               + random_below(1 << key_shift[next]))
+                                              * (key_larger[next] == 1 ? 1 : -1));
+            end
+            operand[OPERAND_A][32*lane +: 32] = a;
+            operand[OPERAND_B][32*lane +: 32] = b;
+            operand[OPERAND_C][32*lane +: 32] = c;
+          end
+          next++;
+        end else begin
+          op = (pipe < ADD0) ? OP_FADD + 3'(random_below(2)) : 3'(random_below(2));
+          for (int lane = 0; lane < 8; lane++) begin
+            a = random_float(MIX_NORMAL);
+            // Fractions near the ends of a binade make the partner cross into the next one
+            case (random_below(4))
+              0: a[22:0] = 23'(random_below(64));
+              1: a[22:0] = ~23'(random_below(64));
+              default: begin
+              end
+            endcase
+            b = cancelling_operands::add_partner(op[0], a, cancelling_operands::random_offset());
+            operand[OPERAND_A][32*lane +: 32] = a;
+            operand[OPERAND_B][32*lane +: 32] = b;
+            operand[OPERAND_C][32*lane +: 32] = b;
+          end
+        end
+        issue(pipe, op, 2'(random_below(4)), 1'b0, SRC_RF, SRC_RF, SRC_RF, operand[OPERAND_A],
+              operand[OPERAND_B], operand[OPERAND_C]);
+      end
+      add_case++;
+      step();
+    end
+    steps(8);
+  endtask
+
   // Dependent accumulation chains at spacing 2 through the late forward, two per pipe
   task automatic directed_late_chains();
     logic [255:0] accumulator [2][2];
@@ -1711,6 +1828,8 @@ module sauger_fpu_tb;
     directed_bypass();
     directed_reserved_sources();
     directed_scalar_lanes();
+    directed_fmul_zero();
+    directed_cancellation();
     directed_late_chains();
     directed_add_slot();
     audit_registers("directed run counters");
@@ -1881,7 +2000,7 @@ module sauger_fpu_tb;
     expected = {data_high[255:128], data[127:0]};
     expect_result("entry filled as lanes 0x0F then 0xF0", ADD0, cycle + 4, expected, 8'hFF);
     step();
-    check_errors("entry filled in two halves", 6'd0, 0, 0);
+    check_errors("entry filled in two halves", 6'd0, 0);
 
     // Several consumers read the same entry
     buffer_read(6'd5, 1'b1);
@@ -1894,17 +2013,17 @@ module sauger_fpu_tb;
     expect_result("several consumers read one entry (ADD1)", ADD1, cycle + 4, expected, 8'hFF);
     step();
     steps(8);
-    check_errors("several consumers, then release", 6'd0, 0, 0);
+    check_errors("several consumers, then release", 6'd0, 0);
     check_register(REG_STATUS, "entry released");
 
-    // Read of an entry with no valid lane
+    // Read of an entry with no valid lane, with its consumer's lane error in the same cycle
     buffer_read(6'd5, 1'b0);
     step();
     issue(ADD0, 3'd0, RM_RNE, 1'b0, SRC_LDB, SRC_RF, 4'd0, 0, splat(ONE), 0);
     expect_result("read of an entry with no valid lane reads +0", ADD0, cycle + 4, splat(ONE),
                   8'hFF);
     step();
-    check_errors("read of an entry with no valid lane", 6'b110000, 1, 2);
+    check_errors("read of an entry with no valid lane", 6'b110000, 1);
 
     // Read of the entry that a transfer writes in the same cycle
     data = random_vector(MIX_NORMAL);
@@ -1914,14 +2033,7 @@ module sauger_fpu_tb;
     issue(ADD1, 3'd1, RM_RNE, 1'b0, SRC_LDB, SRC_RF, 4'd0, 0, splat(32'h8000_0000 | ONE), 0);
     expect_result("read during write of one entry reads +0", ADD1, cycle + 4, splat(ONE), 8'hFF);
     step();
-    steps(10);
-    if (sticky_must != 6'b010000) begin
-      fail("bench model: read during write");
-    end
-    check_register(REG_STATUS, "read during write of one entry");
-    check_register(REG_PROTOCOL_ERRORS, "read during write of one entry");
-    write_policy(policy | POLICY_CNT_CLEAR);
-    write_policy(policy & ~POLICY_CNT_CLEAR);
+    check_errors("read during write of one entry", 6'b110000, 1);
 
     // The write happened
     buffer_read(6'd9, 1'b1);
@@ -1929,7 +2041,7 @@ module sauger_fpu_tb;
     issue(ADD1, 3'd0, RM_RNE, 1'b0, SRC_LDB, SRC_RF, 4'd0, 0, splat(32'h8000_0000), 0);
     expect_result("write beside a read of its entry happens", ADD1, cycle + 4, data, 8'hFF);
     step();
-    check_errors("read after read during write", 6'd0, 0, 0);
+    check_errors("read after read during write", 6'd0, 0);
 
     // Consumer of lanes whose captured valid bits are clear, and a scalar consumer of lane 0
     data = random_vector(MIX_NORMAL);
@@ -1941,7 +2053,7 @@ module sauger_fpu_tb;
     expected = {128'd0, data[127:0]};
     expect_result("lanes with clear valid bits read +0", ADD0, cycle + 4, expected, 8'hFF);
     step();
-    check_errors("consumer uses a lane whose valid bit is clear", 6'b100000, 1, 1);
+    check_errors("consumer uses a lane whose valid bit is clear", 6'b100000, 1);
     load(6'd13, 8'h01, data);
     step();
     buffer_read(6'd13, 1'b1);
@@ -1949,27 +2061,27 @@ module sauger_fpu_tb;
     issue(ADD0, 3'd0, RM_RNE, 1'b1, SRC_LDB, SRC_RF, 4'd0, 0, splat(32'h8000_0000), 0);
     expect_result("scalar consumer of a lane-0 entry", ADD0, cycle + 4, data, 8'h01);
     step();
-    check_errors("scalar consumer of a lane-0 entry", 6'd0, 0, 0);
+    check_errors("scalar consumer of a lane-0 entry", 6'd0, 0);
 
     // Consumer of the buffer with no read requested
     issue(FMA0, OP_FADD, RM_RNE, 1'b0, SRC_LDB, SRC_RF, SRC_RF, 0, 0, splat(ONE));
     expect_result("buffer operand with no read requested reads +0", FMA0, cycle + 4, splat(ONE),
                   8'hFF);
     step();
-    check_errors("buffer operand with no read requested", 6'b100000, 1, 1);
+    check_errors("buffer operand with no read requested", 6'b100000, 1);
 
     // Transfer to a lane that is already valid
     data_high = random_vector(MIX_NORMAL);
     load(6'd12, 8'h18, data_high);
     step();
-    check_errors("transfer to a valid lane", 6'b001000, 1, 1);
+    check_errors("transfer to a valid lane", 6'b001000, 1);
     buffer_read(6'd12, 1'b1);
     step();
     issue(ADD0, 3'd0, RM_RNE, 1'b0, SRC_LDB, SRC_RF, 4'd0, 0, splat(32'h8000_0000), 0);
     expected = {96'd0, data_high[159:96], data[95:0]};
     expect_result("overwritten lane holds the new data", ADD0, cycle + 4, expected, 8'hFF);
     step();
-    check_errors("read after overwrite", 6'b100000, 1, 1);
+    check_errors("read after overwrite", 6'b100000, 1);
 
     // Release without a read is ignored
     load(6'd21, 8'h3C, random_vector(MIX_NORMAL));
@@ -1980,7 +2092,7 @@ module sauger_fpu_tb;
     step();
     buffer_read(6'd21, 1'b1);
     step();
-    check_errors("release without a read", 6'd0, 0, 0);
+    check_errors("release without a read", 6'd0, 0);
 
     // A transfer with no lanes is counted and writes nothing
     load(6'd30, 8'h00, random_vector(MIX_NORMAL));
@@ -2010,49 +2122,123 @@ module sauger_fpu_tb;
     traffic_off();
     audit_registers("buffer counters");
 
-    // A transfer in the cycle after its entry is released writes free lanes
+    // Empty buffer for the release cases
     for (int entry = 0; entry < 64; entry++) begin
       if (ldb_valid[entry] != 8'd0) begin
         buffer_read(6'(entry), 1'b1);
         step();
       end
     end
-    check_errors("buffer emptied", 6'd0, 0, 0);
-    load(6'd24, 8'hFF, random_vector(MIX_NORMAL));
-    step();
-    buffer_read(6'd24, 1'b1);
-    step();
+    check_errors("buffer emptied", 6'd0, 0);
+
+    // Release at the end of the consuming issue cycle. The releasing read's consumer gets every
+    // lane, and a read requested in that issue cycle finds the entry clear.
     data = random_vector(MIX_NORMAL);
     load(6'd24, 8'hFF, data);
     step();
     buffer_read(6'd24, 1'b1);
     step();
     issue(ADD0, 3'd0, RM_RNE, 1'b0, SRC_LDB, SRC_RF, 4'd0, 0, splat(32'h8000_0000), 0);
-    expect_result("transfer in the cycle after a release of its entry", ADD0, cycle + 4, data,
+    expect_result("releasing read delivers every lane in its issue cycle", ADD0, cycle + 4, data,
                   8'hFF);
+    buffer_read(6'd24, 1'b0);
     step();
-    check_errors("transfer in the cycle after a release of its entry", 6'd0, 0, 0);
+    issue(ADD1, 3'd0, RM_RNE, 1'b0, SRC_LDB, SRC_RF, 4'd0, 0, splat(ONE), 0);
+    expect_result("read requested in the release's issue cycle reads +0", ADD1, cycle + 4,
+                  splat(ONE), 8'hFF);
+    step();
+    check_errors("read requested in the release's issue cycle", 6'b110000, 1);
 
-    // Release and transfer on one entry in one cycle
+    // Transfer in the cycle in which the release acts. The set wins, a written lane that was valid
+    // counts an overwrite, and the lanes not written end clear.
     data = random_vector(MIX_NORMAL);
-    load(6'd20, 8'h0F, data);
+    load(6'd25, 8'hFF, data);
+    step();
+    buffer_read(6'd25, 1'b1);
     step();
     data_high = random_vector(MIX_NORMAL);
-    load(6'd20, 8'hF0, data_high);
+    load(6'd25, 8'h0F, data_high);
+    issue(FMA0, OP_FMUL, RM_RNE, 1'b0, SRC_LDB, SRC_RF, SRC_RF, 0, splat(ONE), 0);
+    expect_result("transfer in the release's issue cycle leaves that cycle's read data", FMA0,
+                  cycle + 6, data, 8'hFF);
+    step();
+    steps(2);
+    buffer_read(6'd25, 1'b1);
+    step();
+    issue(ADD0, 3'd0, RM_RNE, 1'b0, SRC_LDB, SRC_RF, 4'd0, 0, splat(32'h8000_0000), 0);
+    expected = {128'd0, data_high[127:0]};
+    expect_result("transfer in the release's issue cycle: written lanes valid, others clear",
+                  ADD0, cycle + 4, expected, 8'hFF);
+    step();
+    check_errors("transfer in the cycle in which its entry's release acts", 6'b101000, 2);
+
+    // Transfer one cycle after the release acts writes free lanes
+    load(6'd26, 8'hFF, random_vector(MIX_NORMAL));
+    step();
+    buffer_read(6'd26, 1'b1);
+    step();
+    step();
+    data = random_vector(MIX_NORMAL);
+    load(6'd26, 8'hFF, data);
+    step();
+    buffer_read(6'd26, 1'b1);
+    step();
+    issue(ADD1, 3'd0, RM_RNE, 1'b0, SRC_LDB, SRC_RF, 4'd0, 0, splat(32'h8000_0000), 0);
+    expect_result("transfer in the cycle after a release acts", ADD1, cycle + 4, data, 8'hFF);
+    step();
+    check_errors("transfer in the cycle after a release acts", 6'd0, 0);
+
+    // A read is masked by the valid bits of its issue cycle, so a transfer in that cycle does not
+    // show in it
+    data = random_vector(MIX_NORMAL);
+    load(6'd27, 8'h0F, data);
+    step();
+    buffer_read(6'd27, 1'b0);
+    step();
+    data_high = random_vector(MIX_NORMAL);
+    load(6'd27, 8'hF0, data_high);
+    issue(ADD0, 3'd0, RM_RNE, 1'b0, SRC_LDB, SRC_RF, 4'd0, 0, splat(32'h8000_0000), 0);
+    expected = {128'd0, data[127:0]};
+    expect_result("transfer in a read's issue cycle does not show in it", ADD0, cycle + 4,
+                  expected, 8'hFF);
+    step();
+    buffer_read(6'd27, 1'b1);
+    step();
+    issue(ADD0, 3'd0, RM_RNE, 1'b0, SRC_LDB, SRC_RF, 4'd0, 0, splat(32'h8000_0000), 0);
+    expected = {data_high[255:128], data[127:0]};
+    expect_result("transfer in a read's issue cycle shows in the next read", ADD0, cycle + 4,
+                  expected, 8'hFF);
+    step();
+    check_errors("transfer in a read's issue cycle", 6'b100000, 1);
+
+    // An overwrite and a read error in adjacent cycles count as two
+    load(6'd20, 8'h0F, random_vector(MIX_NORMAL));
+    step();
+    data = random_vector(MIX_NORMAL);
+    load(6'd20, 8'h3C, data);
+    buffer_read(6'd20, 1'b0);
+    step();
+    step();
+    check_errors("overwrite and read error in adjacent cycles", 6'b011000, 2);
+
+    // A release with a read that is a read error still acts, also on the lanes that the
+    // conflicting transfer wrote
+    data_high = random_vector(MIX_NORMAL);
+    load(6'd20, 8'hC0, data_high);
     buffer_read(6'd20, 1'b1);
+    step();
+    issue(ADD1, 3'd0, RM_RNE, 1'b0, SRC_LDB, SRC_RF, 4'd0, 0, splat(ONE), 0);
+    expect_result("read during write with release reads +0", ADD1, cycle + 4, splat(ONE), 8'hFF);
     step();
     steps(2);
     buffer_read(6'd20, 1'b0);
     step();
-    issue(ADD1, 3'd0, RM_RNE, 1'b0, SRC_LDB, SRC_RF, 4'd0, 0, splat(32'h8000_0000), 0);
-    expected = {data_high[255:128], 128'd0};
-    expect_result("release and transfer in one cycle leave the written lanes", ADD1, cycle + 4,
-                  expected, 8'hFF);
+    issue(ADD1, 3'd0, RM_RNE, 1'b0, SRC_LDB, SRC_RF, 4'd0, 0, splat(ONE), 0);
+    expect_result("release with a read error clears the written lanes", ADD1, cycle + 4,
+                  splat(ONE), 8'hFF);
     step();
-    steps(10);
-    check_register(REG_STATUS, "release and transfer in one cycle");
-    check_register(REG_PROTOCOL_ERRORS, "release and transfer in one cycle");
-    audit_registers("release and transfer in one cycle");
+    check_errors("release with a read that is a read error", 6'b110000, 2);
+    audit_registers("buffer release cases");
   endtask
 
   // AHB-Lite register run
@@ -2399,7 +2585,7 @@ module sauger_fpu_tb;
     step();
     steps(6);
     expectations_done();
-    check_errors("late addend with no producer after core reset", 6'b000010, 1, 1);
+    check_errors("late addend with no producer after core reset", 6'b000010, 1);
 
     // Accesses while the core domain is in reset
     write_policy(32'h0000_0132);
@@ -2683,7 +2869,7 @@ module sauger_fpu_tb;
     step();
     steps(6);
     expectations_done();
-    check_errors("scalar result forwarded to a vector consumer", 6'b000100, 1, 1);
+    check_errors("scalar result forwarded to a vector consumer", 6'b000100, 1);
 
     // A scalar consumer of a scalar bus is fine, and two forwards in one cycle count once
     issue(FMA1, OP_FMUL, RM_RNE, 1'b1, SRC_RF, SRC_RF, SRC_RF, random_vector(MIX_NORMAL),
@@ -2694,7 +2880,7 @@ module sauger_fpu_tb;
           random_vector(MIX_NORMAL), 0);
     step();
     steps(6);
-    check_errors("scalar consumer of a scalar result", 6'd0, 0, 0);
+    check_errors("scalar consumer of a scalar result", 6'd0, 0);
     issue(FMA1, OP_FMUL, RM_RNE, 1'b1, SRC_RF, SRC_RF, SRC_RF, random_vector(MIX_NORMAL),
           random_vector(MIX_NORMAL), 0);
     step();
@@ -2705,7 +2891,7 @@ module sauger_fpu_tb;
           random_vector(MIX_NORMAL), 0, 0);
     step();
     steps(6);
-    check_errors("three scalar forwards in one cycle", 6'b000100, 1, 1);
+    check_errors("three scalar forwards in one cycle", 6'b000100, 1);
 
     // Stage 2 holding a scalar result
     if (bypass_depth == 2) begin
@@ -2717,7 +2903,7 @@ module sauger_fpu_tb;
             random_vector(MIX_NORMAL));
       step();
       steps(6);
-      check_errors("scalar result in bypass stage 2", 6'b000100, 1, 1);
+      check_errors("scalar result in bypass stage 2", 6'b000100, 1);
     end
 
     // Late forward from a short add takes the register's value at E4
@@ -2740,7 +2926,7 @@ module sauger_fpu_tb;
     step();
     steps(7);
     expectations_done();
-    check_errors("late forward from a short add", 6'b000001, 1, 1);
+    check_errors("late forward from a short add", 6'b000001, 1);
 
     // Late forward with no producer two cycles earlier
     steps(4);
@@ -2754,7 +2940,7 @@ module sauger_fpu_tb;
     step();
     steps(7);
     expectations_done();
-    check_errors("late forward with no producer", 6'b000010, 1, 1);
+    check_errors("late forward with no producer", 6'b000010, 1);
 
     // Vector consumer of a scalar producer
     a = random_vector(MIX_NORMAL);
@@ -2770,14 +2956,14 @@ module sauger_fpu_tb;
     step();
     steps(7);
     expectations_done();
-    check_errors("vector late consumer of a scalar producer", 6'b000010, 1, 1);
+    check_errors("vector late consumer of a scalar producer", 6'b000010, 1);
 
     // Short add with a late addend takes the register at t+2
     issue(FMA0, OP_FSUB, RM_RUP, 1'b0, SRC_RF, SRC_RF, SRC_LATE, random_vector(MIX_NORMAL), 0,
           random_vector(MIX_NORMAL));
     step();
     steps(7);
-    check_errors("short add with a late addend", 6'b000001, 1, 1);
+    check_errors("short add with a late addend", 6'b000001, 1);
 
     // Valid late forms (scalar from vector, scalar from scalar, long add)
     issue(FMA0, OP_FMA, RM_RNE, 1'b0, SRC_RF, SRC_RF, SRC_RF, random_vector(MIX_NORMAL),
@@ -2799,7 +2985,80 @@ module sauger_fpu_tb;
     issue(FMA0, OP_FADD, RM_RNE, 1'b0, SRC_RF, SRC_RF, SRC_LATE, random_vector(MIX_NORMAL), 0, 0);
     step();
     steps(8);
-    check_errors("valid late forms", 6'd0, 0, 0);
+    check_errors("valid late forms", 6'd0, 0);
+
+    // late on FMUL and code 5, which do not use c, is ignored. The short add two cycles earlier
+    // would break the rule for a consumer of c.
+    for (int index = 0; index < 2; index++) begin
+      issue(FMA1, OP_FADD, RM_RNE, 1'b0, SRC_RF, SRC_RF, SRC_RF, random_vector(MIX_NORMAL), 0,
+            random_vector(MIX_NORMAL));
+      step();
+      step();
+      a = random_vector(MIX_NORMAL);
+      b = random_vector(MIX_NORMAL);
+      issue(FMA1, index == 0 ? OP_FMUL : OP_FMUL_RESERVED, RM_RDN, 1'b0, SRC_RF, SRC_RF, SRC_LATE,
+            a, b, random_vector(MIX_NORMAL));
+      vector_operation(FMA1, OP_FMUL, RM_RDN, a, b, 0, data, flags);
+      expect_result($sformatf("late source on operation code %0d is ignored", 4 + index), FMA1,
+                    cycle + 6, data, 8'hFF);
+      step();
+      steps(6);
+    end
+    expectations_done();
+    check_errors("late source on an operation that does not use c", 6'd0, 0);
+
+    // A vector consumer on every operand, reading stage 1 of every bus that holds a scalar
+    // result, one per cycle. The bus's own pipe issues scalar operations until its own
+    // consumers, which come last so that their vector results arrive after the sweep.
+    for (int bus = 0; bus < 4; bus++) begin
+      int consumer_pipe [$];
+      int consumer_operand [$];
+      int consumer;
+      int pipe;
+      logic [3:0] source [3];
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int other = 0; other < 4; other++) begin
+          if ((other == bus) == (pass == 1)) begin
+            for (int operand = 0; operand < ((other < ADD0) ? 3 : 2); operand++) begin
+              consumer_pipe.push_back(other);
+              consumer_operand.push_back(operand);
+            end
+          end
+        end
+      end
+      for (int index = 0; index < consumer_pipe.size() + 6; index++) begin
+        consumer = index - ((bus < ADD0) ? 6 : 4);
+        if (consumer >= 0 && consumer < consumer_pipe.size()) begin
+          pipe = consumer_pipe[consumer];
+          source = '{SRC_RF, SRC_RF, SRC_RF};
+          source[consumer_operand[consumer]] = SRC_STAGE1 + 4'(bus);
+          issue(pipe, (pipe < ADD0) ? OP_FMA : 3'd0, RM_RNE, 1'b0, source[0], source[1],
+                source[2], random_vector(MIX_NORMAL), random_vector(MIX_NORMAL),
+                random_vector(MIX_NORMAL));
+        end
+        if (!stim[bus].valid) begin
+          issue(bus, (bus < ADD0) ? OP_FMUL : 3'd0, RM_RNE, 1'b1, SRC_RF, SRC_RF, SRC_RF,
+                random_vector(MIX_NORMAL), random_vector(MIX_NORMAL), 0);
+        end
+        step();
+      end
+      steps(8);
+    end
+    check_errors("vector consumer on every operand of every bus holding a scalar result",
+                 6'b000100, 40);
+
+    // A vector consumer on every operand reading the buffer with no read requested, one per cycle
+    for (int pipe = 0; pipe < 4; pipe++) begin
+      for (int operand = 0; operand < ((pipe < ADD0) ? 3 : 2); operand++) begin
+        logic [3:0] source [3];
+        source = '{SRC_RF, SRC_RF, SRC_RF};
+        source[operand] = SRC_LDB;
+        issue(pipe, (pipe < ADD0) ? OP_FMA : 3'd1, RM_RTZ, 1'b0, source[0], source[1], source[2],
+              random_vector(MIX_NORMAL), random_vector(MIX_NORMAL), random_vector(MIX_NORMAL));
+        step();
+      end
+    end
+    check_errors("buffer operand with no read requested on every operand", 6'b100000, 10);
 
     // Buffer errors of all three kinds, apart
     load(6'd1, 8'h01, random_vector(MIX_NORMAL));
@@ -2814,7 +3073,7 @@ module sauger_fpu_tb;
     issue(ADD0, 3'd0, RM_RNE, 1'b1, SRC_LDB, SRC_RF, 4'd0, 0, 0, 0);
     step();
     steps(10);
-    check_errors("buffer overwrite, read and lane errors", 6'b111000, 3, 3);
+    check_errors("buffer overwrite, read and lane errors", 6'b111000, 3);
 
     // Random traffic with errors
     traffic(80, 10, 25, 40, 45, 4'hF);
