@@ -1,22 +1,67 @@
-# Global and detailed routing
+# Global routing with repair, antennas and detailed routing
 source flow/open.tcl
 read_db $build/5_cts.odb
+set ::clock_tree_built 1
 read_constraints
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
 hook route_pre
 
 # Global routing
 global_route -congestion_report_file $build/reports/6_route_congestion.rpt
 estimate_parasitics -global_routing
-report_wns
-report_tns
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair on global routes
+# Wire estimates from the routes are longer than from placement, so setup and hold are repaired
+# again and the moved cells legalized before the routes are patched.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 8
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/6_route_congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+# Antennas
+# The kit's technology LEF has no antenna rules, so the check is expected to find nothing. Diodes
+# are inserted only if it does.
+estimate_parasitics -global_routing
+if {[check_antennas -report_file $build/reports/6_route_antenna_global.rpt]} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+}
 
 # Detailed routing
-detailed_route -output_drc $build/reports/6_route_drc.rpt
+detailed_route -output_drc $build/reports/6_route_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
   utl::error FLW 20 "detailed routing left $violations violations, see $build/reports/6_route_drc.rpt"
 }
+set antennas [check_antennas -report_file $build/reports/6_route_antenna.rpt]
+if {$antennas > 0} {
+  utl::error FLW 21 "$antennas nets break the antenna rules after detailed routing"
+}
 hook route_post
-
 write_db $build/6_route.odb
+
+# Reports on extracted parasitics
+# Extraction comes after the checkpoint because it drops the router's patches from the database.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_route.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/6_route.spef
+}
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded > $build/reports/6_route_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded > $build/reports/6_route_hold.rpt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_clock_skew
+report_design_area

@@ -2,20 +2,33 @@
 # A session with several corners would give every view the slow corner's clock-to-output.
 source flow/open.tcl
 set corner [lindex $corners 0]
-read_db $build/$::env(VIEW_SOURCE).odb
-read_constraints
+set source $::env(VIEW_SOURCE)
+read_db $build/$source.odb
 
-# The clock port's driving cell would be counted into every arc of the model, so the clock ports
-# get an ideal drive for the views alone.
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    set_drive 0 [get_ports [get_full_name $source]]
+# Constraints without the input drivers
+# write_timing_model would count the driving cell into every arc of the model, and the level above
+# brings its own drivers, so the views are written from a copy of the SDC without
+# set_driving_cell. From the clock tree on, port delays count from the mean clock arrival.
+set views_sdc $build/views_$corner.sdc
+set input [open $sdc_file]
+set output [open $views_sdc w]
+foreach line [split [read $input] \n] {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    puts $output $line
   }
 }
+close $input
+close $output
+set sdc_file $views_sdc
+if {[scan $source %d] >= 5} {
+  set ::clock_tree_built 1
+}
+read_constraints
 
-if {[file exists $build/$::env(VIEW_SOURCE).spef]} {
-  read_spef $build/$::env(VIEW_SOURCE).spef
+if {[file exists $build/$source.spef]} {
+  read_spef $build/$source.spef
 } else {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \

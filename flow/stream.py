@@ -1,0 +1,30 @@
+# GDS from the finished DEF and the kit's cell layouts (klayout -zz -r, variables by -rd)
+import pya
+
+technology = pya.Technology()
+technology.load(tech_file)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lef_files.split(",")
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(in_def, options)
+top = layout.cell(design_name)
+
+# Cell views from the LEFs are emptied, so that the kit's layouts fill them.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
+        cell.clear()
+for path in gds_files.split(","):
+    layout.read(path)
+
+# Only the design's own tree is written.
+result = pya.Layout()
+result.dbu = layout.dbu
+result.create_cell(design_name).copy_tree(top)
+empty = [cell.name for cell in result.each_cell() if cell.is_empty()]
+orphans = [cell.name for cell in result.each_cell() if cell.name != design_name and cell.parent_cells() == 0]
+if empty or orphans:
+    raise SystemExit(f"stream: {len(empty)} cells without layout ({' '.join(empty[:5])}), {len(orphans)} orphan cells")
+result.write(out_file)
+print(f"stream: {out_file} with {sum(1 for _ in result.each_cell())} cells")
