@@ -18,7 +18,7 @@ LEVELS := sauger_tile sauger_fpu
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 # Run-time Liberty copies
-KIT_LIBS := $(filter-out %_250407.lib.gz,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_[SF][SF]_nldm_*.lib.gz))
+KIT_LIBS := $(filter-out %_250407.lib.gz,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_[SFT][SFT]_nldm_*.lib.gz))
 LIB_COPIES := $(patsubst %.gz,$(LIB_DIR)/%,$(notdir $(KIT_LIBS)))
 
 $(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
@@ -59,7 +59,13 @@ $(BUILD_DIR)/%/1_synth.inputs: FORCE
 $(BUILD_DIR)/%/1_synth.v: $(BUILD_DIR)/%/1_synth.inputs | $(LIB_COPIES)
 	$(call run_stage,yosys -c flow/synth.tcl,1_synth)
 
+# The top's copy of the tile abstract, without the tile's M6 obstruction (see the script)
+$(BUILD_DIR)/sauger_fpu/sauger_tile.lef: $(BUILD_DIR)/sauger_tile/sauger_tile.lef flow/sauger_fpu/tile_abstract.tcl
+	@mkdir -p $(@D)
+	tclsh flow/sauger_fpu/tile_abstract.tcl $< $@
+
 # 2 Floorplan
+$(BUILD_DIR)/sauger_fpu/2_floorplan.inputs: $(BUILD_DIR)/sauger_fpu/sauger_tile.lef
 $(BUILD_DIR)/%/2_floorplan.inputs: $(BUILD_DIR)/%/1_synth.v FORCE
 	$(call record_inputs,$(call openroad_files,$*) flow/floorplan.tcl $(wildcard flow/$*/floorplan*.tcl flow/$*/pins.tcl) $<)
 
@@ -119,12 +125,14 @@ $(BUILD_DIR)/%/views.inputs: $(BUILD_DIR)/%/$(VIEW_SOURCE).odb FORCE
 
 # Views, floorplan and scan check, and cleaning by level
 define level_targets
-$(BUILD_DIR)/$(1)/$(1).lef $(BUILD_DIR)/$(1)/$(1)_slow.lib $(BUILD_DIR)/$(1)/$(1)_fast.lib &: $(BUILD_DIR)/$(1)/views.inputs
+$(BUILD_DIR)/$(1)/$(1).lef $(BUILD_DIR)/$(1)/$(1)_slow.lib $(BUILD_DIR)/$(1)/$(1)_fast.lib $(BUILD_DIR)/$(1)/$(1)_typical.lib &: $(BUILD_DIR)/$(1)/views.inputs
 	@echo "== views $(1) from $(VIEW_SOURCE)"
 	LEVEL=$(1) BUILD=$(BUILD_DIR)/$(1) CORNERS=slow VIEW_SOURCE=$(VIEW_SOURCE) \
 	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/$(1)/logs/views_slow.log
 	LEVEL=$(1) BUILD=$(BUILD_DIR)/$(1) CORNERS=fast VIEW_SOURCE=$(VIEW_SOURCE) \
 	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/$(1)/logs/views_fast.log
+	LEVEL=$(1) BUILD=$(BUILD_DIR)/$(1) CORNERS=typical VIEW_SOURCE=$(VIEW_SOURCE) \
+	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/$(1)/logs/views_typical.log
 
 views-$(1): $(BUILD_DIR)/$(1)/$(1).lef
 

@@ -21,7 +21,13 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 
 # Timing views
+# A level without a macro view of some corner (the typical one) reads the kit's alone there.
 source $platform_dir/liberty_suppressions.tcl
+foreach corner $corners {
+  if {![dict exists $macro_liberty $corner]} {
+    dict set macro_liberty $corner {}
+  }
+}
 if {[llength $corners] > 1} {
   define_corners {*}$corners
   foreach corner $corners {

@@ -6,8 +6,8 @@ set kit_lib_dir $platform_dir/lib/NLDM
 # Liberty by corner
 # Compressed kit files are read from the run-time copies that make unpacks into LIB_DIR.
 set vt_flavours {L R SL}
-set corner_tag [dict create slow SS fast FF]
-set liberty [dict create slow {} fast {}]
+set corner_tag [dict create slow SS fast FF typical TT]
+set liberty [dict create slow {} fast {} typical {}]
 dict for {corner tag} $corner_tag {
   foreach vt $vt_flavours {
     foreach family {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120 SEQ_220123} {

@@ -59,6 +59,9 @@ step "flow tile" make ci-tile BUILD_DIR="$build" THREADS="$threads"
 # Cell targets of the placed tile
 step "tile targets" python3 scripts/check_targets.py "$build/sauger_tile/4_place.odb"
 
+# Tile views from its placement, and the top's synthesis, for the top's early check
+step "tile views" make views-sauger_tile BUILD_DIR="$build" THREADS="$threads"
+
 # Top synthesis for its early check
 step "flow top synthesis" make synth-sauger_fpu BUILD_DIR="$build" THREADS="$threads"
 

@@ -23,7 +23,7 @@ model = ["tests/models/fakeregfile_64x64.sv"]
 name = "sauger_tile"
 lef = "build/sauger_tile/sauger_tile.lef"
 gds = "build/sauger_tile/7_finish.gds"
-lib = { slow = "build/sauger_tile/sauger_tile_slow.lib", fast = "build/sauger_tile/sauger_tile_fast.lib" }
+lib = { slow = "build/sauger_tile/sauger_tile_slow.lib", typical = "build/sauger_tile/sauger_tile_typical.lib", fast = "build/sauger_tile/sauger_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

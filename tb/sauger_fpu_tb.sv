@@ -611,9 +611,8 @@ module sauger_fpu_tb;
     flight[pipe][slot] = operation;
   endtask
 
-  // The buffer at the end of the current cycle. A read requested now is masked by the valid bits
-  // as they stand in the next cycle, its issue cycle, and its release acts at the end of that
-  // cycle, after this cycle's pending release and transfer.
+  // Buffer state at the end of the current cycle. A read requested now is masked by the valid
+  // bits of the next cycle, its issue cycle, and its release acts at the end of that cycle.
   task automatic buffer_edge(logic ready);
     logic request;
     logic conflict;
@@ -677,6 +676,8 @@ module sauger_fpu_tb;
     int latency;
 
     ready = model_ready();
+
+    // Read error of the read delivered in this cycle
     if (capture_error) begin
       error_event(ERR_LDB_READ);
     end
