@@ -15,13 +15,57 @@ sdc = ["constraints/sauger_fpu.sdc"]
 name = "shift"
 sdc = ["constraints/sauger_fpu_shift.sdc"]
 
+# Port budgets beyond the specification's: the AHB reset, scan ports held still in func, and
+# the functional ports at their functional arrival against the 10 ns shift clock
+[[timing.port]]
+name = "hresetn"
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "rf_*"
+modes = ["shift"]
+input_ns = [0.0, 0.610]
+
+[[timing.port]]
+name = "iss_*"
+modes = ["shift"]
+input_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "ld_*"
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tests/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "sauger_tile"
-lef = "build/sauger_tile/sauger_tile.lef"
+lef = "build/sauger_fpu/sauger_tile.lef"
 gds = "build/sauger_tile/7_finish.gds"
 lib = { slow = "build/sauger_tile/sauger_tile_slow.lib", typical = "build/sauger_tile/sauger_tile_typical.lib", fast = "build/sauger_tile/sauger_tile_fast.lib" }
 
