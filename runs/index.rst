@@ -28,3 +28,13 @@ hard macros. Pictures are in this folder beside each record.
      - n/a
      - 24,106
      - 3,051
+   * - R02
+     - top, depth 1
+     - placement
+     - -13.3
+     - -830
+     - n/a
+     - n/a
+     - n/a
+     - 23,566
+     - 3,472
