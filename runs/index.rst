@@ -38,3 +38,13 @@ hard macros. Pictures are in this folder beside each record.
      - n/a
      - 23,566
      - 3,472
+   * - R03
+     - top, depth 2
+     - placement
+     - -29.0
+     - -3,293
+     - n/a
+     - n/a
+     - n/a
+     - 36,057
+     - n/a

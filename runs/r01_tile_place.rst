@@ -1,5 +1,5 @@
-R01: lane tile placed at 1111 ps
-================================
+R01: lane tile placed at 1111 ps (commit ab430a9)
+=================================================
 
 The first full-size tile (two FMA lanes, two add lanes) was synthesized to scan flops and placed
 at the real clock, SS corner, 5% derates and 35 ps setup uncertainty, with ideal clocks.

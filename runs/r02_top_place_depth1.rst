@@ -1,5 +1,5 @@
-R02: top placed at 1111 ps, bypass depth 1
-==========================================
+R02: top placed at 1111 ps, bypass depth 1 (commit a69fee4)
+===========================================================
 
 The top was synthesized with ``BYPASS_DEPTH`` 1 and placed around the eight tiles and four
 buffer macros, with the tiles' timing views from R01's placement, at SS with 5% derates and 35 ps

@@ -17,17 +17,18 @@ review of the plan is `doc/design_review.rst`.
 
 The design is **not signed off**. The RTL, the reference model and the testbench are complete
 at full size, and both levels are placed at 1111 ps. Clock trees, routing and sign-off of the
-top are still to come. Figures below come from the runs named, at commit `e1d0f3c` or earlier
-where the run says so; `runs/index.rst` lists the runs.
+top are still to come. The placement figures come from commit `a69fee4` (R01 was placed from
+the same RTL and tile scripts at `ab430a9`), the bench figures from `4ecf9c1`, and
+`runs/index.rst` lists the runs.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 1111 ps at SS, 5% OCV, 35 ps uncertainty | placed WNS +29.1 ps, TNS 0 | R01 |
-| Core clock, top (own cells) | same | see R02 | R02 |
+| Core clock, top (own cells) | same | placed WNS -13.3 ps, TNS -830 ps | R02 |
 | Tile cells | about 24,000 placed | 24,106 placed (25,209 synthesized) | R01 |
-| Top own cells | about 18,000 placed | see R02 | R02 |
+| Top own cells | about 18,000 placed | 23,566 placed at depth 1, 36,057 at depth 2 | R02, R03 |
 | Tile starting utilization | 62% | 61.95% | R01 |
 | Tile outline | 2:1, pins on one long edge | 102.384 x 50.760 um, all pins north on M5 | R01 |
 | Sustained throughput | 4.0 results per cycle | 4.0 (`FIGURE results_per_cycle`) | signoff bench, workload run |
@@ -95,4 +96,5 @@ is left out for time; the sign-off bench covers the top.
 - `signoff/pending` lists what the sign-off command finds unmet: at the tile level the bench
   catches 13 of 20 control mutants (bar 14).
 - The top's clock tree, routing, GDS and a whole sign-off run of both levels are not done.
-- The top's own placed cell count is above the plan's 18,000 (R02).
+- The top's own placed cell count is above the plan's 18,000 (R02, R03), and its late issue
+  selects miss by 13 ps at placement.
