@@ -67,11 +67,22 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# Outside shift the scan ports keep the spine budgets of the other tile ports
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 0.761]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
-stage = "synthesis"
-reason = "scan flops are mapped in synthesis and stitched by location after placement"
+stage = "layout"
+reason = "scan flops are mapped in synthesis with SI tied low, and the chain is stitched by location before the clock tree"
 
 # A tiny sum is always exact, so the add lanes never flag underflow, and neither lane divides.
 [[allow]]

@@ -88,8 +88,9 @@ The test command is
 It runs the reference model's tests, the unit benches, the four-state reset simulation,
 `signoff run --only lock,design,bench,mutants` at both levels, the tile through placement with
 its floorplan check and cell targets, the top's synthesis, and `signoff run --early` on both
-levels, then prints a pass and fail count. The top's smoke bench (`tests/unit/run_fpu_smoke.sh`)
-is left out for time; the sign-off bench covers the top.
+levels, then prints a pass and fail count. It took 29 minutes on 8 threads (commit `4ecf9c1`),
+above the 20 minutes aimed at; the two mutant runs are 14 of them. The top's smoke bench
+(`tests/unit/run_fpu_smoke.sh`) is left out for time; the sign-off bench covers the top.
 
 ## Open items
 
