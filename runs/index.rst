@@ -48,3 +48,13 @@ hard macros. Pictures are in this folder beside each record.
      - n/a
      - 36,057
      - n/a
+   * - R04
+     - tile
+     - sign-off (OPEN)
+     - +13.0
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 25,261
+     - 3,184

@@ -25,7 +25,7 @@ the same RTL and tile scripts at `ab430a9`), the bench figures from `4ecf9c1`, a
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 1111 ps at SS, 5% OCV, 35 ps uncertainty | placed WNS +29.1 ps, TNS 0 | R01 |
+| Core clock, tile | 1111 ps at SS, 5% OCV, 35 ps uncertainty | signed-off setup +13.0 ps, hold +5.8 ps at FF | R04 |
 | Core clock, top (own cells) | same | placed WNS -13.3 ps, TNS -830 ps | R02 |
 | Tile cells | about 24,000 placed | 24,106 placed (25,209 synthesized) | R01 |
 | Top own cells | about 18,000 placed | 23,566 placed at depth 1, 36,057 at depth 2 | R02, R03 |
@@ -37,7 +37,7 @@ the same RTL and tile scripts at `ab430a9`), the bench figures from `4ecf9c1`, a
 | SLVT share | at most 35% | 0% placed tile | `scripts/check_targets.py` |
 | Idle power | at most 15% of full load | 4.95% (estimate) | `scripts/power_ratios.tcl`, synthesis netlists |
 | Scalar power | at most 30% of full load | 14.2% (estimate) | `scripts/power_ratios.tcl`, synthesis netlists |
-| Static IR drop | 3% per rail (top 2%, tile 1%) | not measured | |
+| Static IR drop | 3% per rail (top 2%, tile 1%) | tile 0.26%; top not measured | R04 |
 | Channels between tiles | at most 10 um | 3.888 um | top floorplan |
 
 The power ratios come from synthesis netlists without a clock tree or parasitics, at SS, and
@@ -96,6 +96,7 @@ above the 20 minutes aimed at; the two mutant runs are 14 of them. The top's smo
 
 - `signoff/pending` lists what the sign-off command finds unmet: at the tile level the bench
   catches 13 of 20 control mutants (bar 14).
-- The top's clock tree, routing, GDS and a whole sign-off run of both levels are not done.
+- The tile's whole sign-off run is OPEN (R04): every check passes but the mutants, and the record
+  of its figures. The top's clock tree, routing, GDS and sign-off are not done.
 - The top's own placed cell count is above the plan's 18,000 (R02, R03), and its late issue
   selects miss by 13 ps at placement.
