@@ -7,10 +7,16 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test controls
-# Functional mode: every flop captures its D input.
-set_case_analysis 0 [get_ports scan_en]
-# Functional mode: every clock gate follows its own enable.
-set_case_analysis 0 [get_ports test_mode]
+# In func every flop captures its D input and every clock gate follows its own enable. The flow
+# reads this file without a mode and leaves both controls free, so that the shift paths get hold
+# repair. Their own setup is left to the shift mode, where they have 6 ns across the die and
+# into the tiles, because in func they are constant.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+  set_input_delay 0 -clock core_clk [get_ports {scan_en test_mode}]
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -40,7 +40,37 @@ Clocks, resets and test
      - Scan chain inputs. Chains 0 to 7 are in the ``core_clk`` domain, chain 8 in ``hclk``.
    * - ``scan_out[8:0]``
      - out
-     - Scan chain outputs. Low in the RTL, where the chains are not yet stitched.
+     - Scan chain outputs. Low in the RTL. The chains are stitched after placement (see below).
+
+Scan chains
+-----------
+
+The chains are stitched by location after placement, so their exact order is known only from the
+layout, and the flow writes it to ``reports/scan_chains.txt``. In shift mode ``scan_en`` and
+``test_mode`` are high and both clocks run at 100 MHz. Every scan flop (SDFHx1) has only an
+inverting output, so a bit comes out of a chain inverted once for each flop it passes. The tiles'
+own chains behave the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Chain
+     - Clock
+     - Order
+   * - 0 to 3
+     - ``core_clk``
+     - ``scan_in[k]``, the chain of north tile ``u_tile_k``, the spine flops of column k's north
+       half, ``scan_out[k]``.
+   * - 4 to 7
+     - ``core_clk``
+     - ``scan_in[k]``, the chain of south tile ``u_tile_k``, the spine flops of column k-4's
+       south half, ``scan_out[k]``.
+   * - 8
+     - ``hclk``
+     - ``scan_in[8]``, the register block's ``hclk`` flops, ``scan_out[8]``.
+
+No chain ends on the first stage of a synchronizer, which may go metastable.
 
 Issue
 -----

@@ -325,10 +325,23 @@ Clock tree
 ----------
 
 ``core_clk`` enters at the north edge centre and runs down the middle channel to a root buffer in
-the spine's centre. A balanced trunk along the spine ends in one tap per column that drives the
-two tiles' clock pins, the slice's clock gates and flops, and the macro's clocks. The spine sinks
-are delayed to match the tiles' internal insertion, so that tile and spine registers agree within
-30 ps at the slow corner.
+the spine's centre. The root drives two branches.
+
+* The tile trunk is built by the flow's own script. The root feeds one buffer midway between
+  columns 0 and 1 and one midway between columns 2 and 3, and each of these feeds the taps of its
+  two columns. A tap sits in the middle of its column and drives the clock pins of the column's
+  north and south tile. Every tap is two equal wires from the root.
+* The register tree clocks the spine's flops and clock gates and the macros' clocks. The tree
+  builder makes it from the flops up. Its input is a chain of delay buffers from the root, and
+  the flow lengthens the chain until the mean clock arrival at the spine's registers is no earlier
+  than the mean arrival at the tiles' registers, which is the tap arrival plus the tile's own
+  insertion from its timing views (about 200 ps at SS). The macros' clock pins are kept off the
+  tree builder, which would give them a macro tree of their own, and join the leaf net that
+  clocks the nearest ungated spine flop.
+
+Tile and spine registers must agree within 30 ps at the slow corner. The clock-tree stage writes
+the two means at each corner to ``reports/5_cts_balance.txt``, and flat timing across the
+hierarchy measures them again on the routed design.
 
 Timing budgets
 --------------

@@ -9,11 +9,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Clock nets are estimated on M5 (19 ohm/um) rather than the kit's blended 51 ohm/um, because the
 # tree is routed on M4 to M6.
 set_wire_rc -clock -layer M5
+set setup_repair_tns 100
 hook cts_pre
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable
 set_propagated_clock [all_clocks]
+hook cts_tree
 
 # Port budgets
 # The SDC is read again once the tree exists, so that port delays count from the registers'
@@ -28,7 +30,7 @@ repair_clock_nets
 # Hold is repaired at both corners with a margin for the few picoseconds that flat timing at the
 # top reads worse than the tile alone.
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns $setup_repair_tns
 repair_timing -hold -hold_margin 8
 hook cts_repair
 

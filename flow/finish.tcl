@@ -33,13 +33,16 @@ write_verilog $build/7_finish.v
 if {![info exists macro_gds]} {
   set macro_gds {}
 }
+if {![info exists black_boxes]} {
+  set black_boxes {}
+}
 set gds_files {}
 foreach vt $vt_flavours {
   lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
 exec klayout -zz -rd design_name=$design_name -rd in_def=$build/7_finish.def -rd out_file=$build/7_finish.gds \
   -rd tech_file=$platform_dir/KLayout/asap7.lyt -rd lef_files=[join [concat $tech_lef $cell_lefs $macro_lefs] ,] \
-  -rd gds_files=[join [concat $gds_files $macro_gds] ,] -r flow/stream.py >@ stdout 2>@ stderr
+  -rd gds_files=[join [concat $gds_files $macro_gds] ,] -rd empty_cells=[join $black_boxes ,] -r flow/stream.py >@ stdout 2>@ stderr
 
 # Parasitics
 define_process_corner -ext_model_index 0 X

@@ -7,6 +7,7 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
+set setup_repair_tns 100
 hook route_pre
 
 # Global routing
@@ -20,7 +21,7 @@ report_worst_slack -min
 # again and the moved cells legalized before the routes are patched.
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns $setup_repair_tns
 repair_timing -hold -hold_margin 8
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/6_route_congestion_repair.rpt

@@ -22,9 +22,14 @@ for path in gds_files.split(","):
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(design_name).copy_tree(top)
-empty = [cell.name for cell in result.each_cell() if cell.is_empty()]
+# Macros with no layout in the kit (the fakeregfile memories) stay as empty cells.
+black_boxes = set(filter(None, globals().get("empty_cells", "").split(",")))
+empty = [cell.name for cell in result.each_cell() if cell.is_empty() and cell.name not in black_boxes]
 orphans = [cell.name for cell in result.each_cell() if cell.name != design_name and cell.parent_cells() == 0]
 if empty or orphans:
     raise SystemExit(f"stream: {len(empty)} cells without layout ({' '.join(empty[:5])}), {len(orphans)} orphan cells")
-result.write(out_file)
+# Without timestamps the same DEF always streams to the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(out_file, save_options)
 print(f"stream: {out_file} with {sum(1 for _ in result.each_cell())} cells")

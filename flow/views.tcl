@@ -33,6 +33,14 @@ if {[file exists $build/$source.spef]} {
 }
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
   $build/${design_name}_$corner.lib
+
+# Clock insertion
+# The level above balances its tree to the registers' mean clock arrival at each corner. Before
+# the clock tree it is 0.
+set insertion [open $build/${design_name}_$corner.insertion w]
+puts $insertion [format %.1f [mean_clock_arrival [lindex [all_clocks] 0]]]
+close $insertion
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/$design_name.lef
 }

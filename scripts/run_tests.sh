@@ -59,17 +59,19 @@ step "flow tile" make ci-tile BUILD_DIR="$build" THREADS="$threads"
 # Cell targets of the placed tile
 step "tile targets" python3 scripts/check_targets.py "$build/sauger_tile/4_place.odb"
 
-# Tile views from its placement, and the top's synthesis, for the top's early check
-step "tile views" make views-sauger_tile BUILD_DIR="$build" THREADS="$threads"
+# Tile views from its placement, so that the top can be placed without a routed tile
+step "tile views" make views-sauger_tile BUILD_DIR="$build" THREADS="$threads" VIEW_SOURCE=4_place
 
-# Top synthesis for its early check
-step "flow top synthesis" make synth-sauger_fpu BUILD_DIR="$build" THREADS="$threads"
+# Top through global placement, with its floorplan check
+step "flow top placement" make place-sauger_fpu BUILD_DIR="$build" THREADS="$threads" VIEW_SOURCE=4_place
+step "top floorplan check" make check-floorplan-sauger_fpu BUILD_DIR="$build" THREADS="$threads" VIEW_SOURCE=4_place
+step "top power sources" make check-power-sources BUILD_DIR="$build" THREADS="$threads" VIEW_SOURCE=4_place
 
 # Early constraint and tap checks
 step "signoff early sauger_tile" signoff_step "$build/ci/sauger_tile.early.log" \
   signoff/sauger_tile.toml --early "$build/sauger_tile/4_place.odb"
 step "signoff early sauger_fpu" signoff_step "$build/ci/sauger_fpu.early.log" \
-  signoff/sauger_fpu.toml --early "$build/sauger_fpu/1_synth.v"
+  signoff/sauger_fpu.toml --early "$build/sauger_fpu/4_place.odb"
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

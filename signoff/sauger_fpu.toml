@@ -1,4 +1,4 @@
-include = "signoff/sauger_fpu.limits.toml"
+include = ["signoff/sauger_fpu.limits.toml", "signoff/sauger_fpu.power.toml"]
 design = "design.json"
 patience = 4
 

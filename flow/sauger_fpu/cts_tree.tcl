@@ -1,0 +1,320 @@
+# Clock trunk for the tiles, and the balance between tiles and spine
+# The tree builder has clocked the spine's flops and clock gates from core_clk. A root buffer at
+# the spine's centre now takes the port. It drives a balanced trunk with one tap per column, which
+# clocks the column's two tiles, and the register tree. Delay buffers go in front of whichever
+# branch is early until the spine's registers and the tiles' registers, which lie the tiles' own
+# insertion behind their clock pins, see the clock together at the slow corner.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+proc make_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A buffer placed on the row under a point, legalized later with the rest
+proc make_buffer {name master x y input output} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+      set site [[$row getSite] getWidth]
+      set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+      set y [$box yMin]
+      $inst setOrient [$row getOrient]
+      break
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+# Tiles and their insertion
+set tiles {}
+for {set index 0} {$index < 8} {incr index} {
+  lappend tiles [$block findInst u_tile_$index]
+}
+set tile_insertion [dict create]
+foreach corner $corners {
+  set file [open $tile_views/sauger_tile_$corner.insertion]
+  dict set tile_insertion $corner [string trim [read $file]]
+  close $file
+}
+proc micron {value} {
+  expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+set spine_middle [micron [expr {([[[lindex $tiles 0] getBBox] yMin] + [[[lindex $tiles 4] getBBox] yMax]) / 2}]]
+set column_x {}
+for {set column 0} {$column < 4} {incr column} {
+  set box [[lindex $tiles $column] getBBox]
+  lappend column_x [micron [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set die [$block getDieArea]
+set centre_x [micron [expr {([$die xMin] + [$die xMax]) / 2}]]
+
+# Root
+set port_net [[$block findBTerm core_clk] getNet]
+set tree_inputs [$port_net getITerms]
+foreach iterm $tree_inputs {
+  $iterm disconnect
+}
+set root_net [make_net clk_root]
+make_buffer clk_root_buf BUFx12_ASAP7_75t_L $centre_x $spine_middle $port_net $root_net
+
+# Trunk
+# Root to a buffer midway between columns 0 and 1 and one between 2 and 3, and from each to the
+# two column taps, so every tap sits behind two equal wires.
+set trunk_root [make_net clk_trunk]
+set tile_loads [list [[make_buffer clk_trunk_buf BUFx12_ASAP7_75t_L $centre_x $spine_middle $root_net $trunk_root] findITerm A]]
+foreach side {west east} first {0 2} {
+  set middle [expr {([lindex $column_x $first] + [lindex $column_x [expr {$first + 1}]]) / 2}]
+  set trunk_net [make_net clk_trunk_$side]
+  make_buffer clk_trunk_${side}_buf BUFx12_ASAP7_75t_L $middle $spine_middle $trunk_root $trunk_net
+  foreach column [list $first [expr {$first + 1}]] {
+    set tap_net [make_net clk_tap_$column]
+    make_buffer clk_tap_${column}_buf BUFx12_ASAP7_75t_L [lindex $column_x $column] $spine_middle $trunk_net $tap_net
+    foreach tile [list [lindex $tiles $column] [lindex $tiles [expr {$column + 4}]]] {
+      [$tile findITerm core_clk] connect $tap_net
+    }
+  }
+}
+
+# Register tree
+set tree_net [make_net clk_tree]
+foreach iterm $tree_inputs {
+  $iterm connect $tree_net
+}
+set spine_loads [list [[make_buffer clk_tree_buf BUFx12_ASAP7_75t_L $centre_x $spine_middle $root_net $tree_net] findITerm A]]
+
+# Macro clocks
+# Each macro gets a clock buffer of its own beside its clock pins. The buffer hangs on the net one
+# level above the leaf that clocks the nearest ungated spine flop, so the macro sees about the
+# flops' own arrival without loading their leaf.
+proc on_free_tree {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    if {[$net getName] eq "clk_tree"} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+proc leaf_drivers {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match SDFH* [$master getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {[dict exists $leaves [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![on_free_tree $net]} continue
+    dict set leaves [$net getName] [$driver getInst]
+  }
+  return [dict values $leaves]
+}
+set leaves [leaf_drivers]
+if {![llength $leaves]} {
+  utl::error FLW 50 "the register tree has no leaf net outside the clock gates"
+}
+set macro_pins {}
+foreach pin $::hard_clock_pins {
+  lassign $pin name term
+  if {![string match u_tile_* $name]} {
+    dict lappend macro_pins $name $term
+  }
+}
+dict for {name terms} $macro_pins {
+  set inst [$block findInst $name]
+  set box [[$inst findITerm [lindex $terms 0]] getBBox]
+  set best {}
+  set best_distance inf
+  foreach driver $leaves {
+    set driver_box [$driver getBBox]
+    set distance [expr {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin])}]
+    if {$distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  set source [[$best findITerm A] getNet]
+  set index [regsub -all {[^0-9]} [lindex [split $name .] 1] {}]
+  set net [make_net clk_macro_$index]
+  set x [micron [expr {[$box xMin] - 2 * $dbu}]]
+  set y [micron [expr {([$box yMin] + [$box yMax]) / 2}]]
+  make_buffer clk_macro_${index}_buf BUFx8_ASAP7_75t_L $x $y $source $net
+  foreach term $terms {
+    [$inst findITerm $term] connect $net
+  }
+  puts [format "cts: %s clocked from %s, next to leaf %s %.1f um away" $name [$source getName] [$best getName] [micron $best_distance]]
+}
+
+# Operand lane gates
+# An operand lane gate's enable comes from the issue ports late in the cycle. Below each of these
+# gates the tree builder puts two levels of buffers, so the gate sees its clock about 90 ps before
+# its flops, and the enable loses that time. Each such gate is made strong enough to clock its 32
+# flops itself, and a delay buffer in front of it keeps the flops' own arrival where the tree
+# builder put it.
+proc clock_loads {net} {
+  set flops {}
+  set buffers {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    if {$current eq "NULL"} continue
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        lappend flops $iterm
+      }
+    }
+  }
+  list $flops $buffers
+}
+proc group_arrival {iterms corner} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach iterm $iterms {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lappend times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $corner]
+  }
+  expr {1e12 * [tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+set lane_gates {}
+foreach inst [$block getInsts] {
+  if {[string match *u_lane_gate.u_icg [$inst getName]]} {
+    lappend lane_gates $inst
+  }
+}
+estimate_parasitics -placement
+set gate_groups {}
+foreach gate $lane_gates {
+  lassign [clock_loads [[$gate findITerm GCLK] getNet]] flops buffers
+  dict set gate_groups [$gate getName] [list $gate $flops $buffers [group_arrival $flops [lindex $corners 0]]]
+}
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set removed 0
+dict for {name group} $gate_groups {
+  lassign $group gate flops buffers
+  set gated_net [[$gate findITerm GCLK] getNet]
+  foreach iterm $flops {
+    $iterm disconnect
+    $iterm connect $gated_net
+  }
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+  $gate swapMaster $strong_gate
+  set clock_iterm [$gate findITerm CLK]
+  set source [$clock_iterm getNet]
+  set net [make_net "[$gate getName]_delayed_clk"]
+  $clock_iterm disconnect
+  $clock_iterm connect $net
+  set box [$gate getBBox]
+  make_buffer "[$gate getName]_clk_delay" BUFx4_ASAP7_75t_L [micron [$box xMin]] [micron [$box yMin]] $source $net
+}
+estimate_parasitics -placement
+set shifts {}
+dict for {name group} $gate_groups {
+  lassign $group gate flops buffers before
+  lappend shifts [expr {[group_arrival $flops [lindex $corners 0]] - $before}]
+}
+set shifts [lsort -real $shifts]
+puts [format "cts: %d lane gates drive their flops, %d buffers removed; flops moved %.1f to %.1f ps, median %.1f ps" \
+  [llength $lane_gates] $removed [lindex $shifts 0] [lindex $shifts end] [lindex $shifts [expr {[llength $shifts] / 2}]]]
+
+# Balance
+proc register_mean {corner} {
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  set times {}
+  dict for {pin corners} [dict get $all core_clk] {
+    lappend times [dict get $corners $corner]
+  }
+  expr {1e12 * [tcl::mathop::+ {*}$times] / [llength $times]}
+}
+proc tile_register_mean {corner} {
+  global tiles tile_insertion
+  sta::worst_slack_cmd max
+  set times {}
+  foreach tile $tiles {
+    set pin [sta::find_pin [$tile getName]/core_clk]
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $corner]
+    lappend times [expr {1e12 * $arrival + [dict get $tile_insertion $corner]}]
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+proc balance_report {} {
+  global corners
+  set lines {}
+  foreach corner $corners {
+    set tile [tile_register_mean $corner]
+    set spine [register_mean $corner]
+    lappend lines [format "cts: %s: tile registers %.1f ps, spine registers %.1f ps, spine minus tile %+.1f ps" \
+      $corner $tile $spine [expr {$spine - $tile}]]
+  }
+  return $lines
+}
+
+# A delay buffer in front of a branch, next to the root
+# Each branch starts with a strong driver next to the root, so a delay buffer drives only a short
+# wire and adds about one small step.
+proc delay_branch {loads name} {
+  global root_net centre_x spine_middle
+  set net [make_net $name]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set buffer [make_buffer $name BUFx4_ASAP7_75t_L $centre_x $spine_middle $root_net $net]
+  return [list [$buffer findITerm A]]
+}
+
+estimate_parasitics -placement
+set slow [lindex $corners 0]
+set delays 0
+set last_sign 0
+while {1} {
+  set gap [expr {[tile_register_mean $slow] - [register_mean $slow]}]
+  puts [format "cts: %d delay buffers, spine registers %.1f ps ahead of the tiles' at %s" $delays $gap $slow]
+  set sign [expr {$gap > 0 ? 1 : -1}]
+  if {abs($gap) < 8.0 || ($last_sign != 0 && $sign != $last_sign)} break
+  if {$delays >= 30} {
+    utl::error FLW 49 "tiles and spine are still [format %.1f $gap] ps apart behind 30 delay buffers"
+  }
+  if {$gap > 0} {
+    set spine_loads [delay_branch $spine_loads clk_tree_delay_$delays]
+  } else {
+    set tile_loads [delay_branch $tile_loads clk_trunk_delay_$delays]
+  }
+  set last_sign $sign
+  incr delays
+  estimate_parasitics -placement
+}
+set report [open $build/reports/5_cts_balance.txt w]
+foreach line [balance_report] {
+  puts $line
+  puts $report $line
+}
+close $report
