@@ -156,6 +156,16 @@ check-floorplan-sauger_fpu: $(BUILD_DIR)/sauger_fpu/$(CHECK_STAGE).odb
 	CHECK_SETTINGS=flow/sauger_fpu/settings.tcl CHECK_DB=$< \
 	  $(OPENROAD) scripts/check_floorplan_top.tcl 2>&1 | tee $(BUILD_DIR)/sauger_fpu/reports/check_floorplan_$(CHECK_STAGE).txt
 
+# Scan shift simulation of every chain
+# The tile is simulated from SCAN_STAGE (its clock tree stage by default, where the chain is first
+# stitched), and the top from its finished netlist with the tile's inside.
+SCAN_STAGE ?= 5_cts
+check-scan-sauger_tile: $(BUILD_DIR)/sauger_tile/$(SCAN_STAGE).odb
+	BUILD_DIR=$(BUILD_DIR) scripts/check_scan.sh sauger_tile $< 2>&1 | tee $(BUILD_DIR)/sauger_tile/reports/check_scan.txt
+
+check-scan-sauger_fpu: $(BUILD_DIR)/sauger_fpu/7_finish.odb
+	BUILD_DIR=$(BUILD_DIR) scripts/check_scan.sh sauger_fpu $(BUILD_DIR)/sauger_fpu/7_finish.v $(BUILD_DIR)/sauger_tile/7_finish.v 2>&1 | tee $(BUILD_DIR)/sauger_fpu/reports/check_scan.txt
+
 # Power feed points of the top for sign-off
 # The grid stage writes the bump landing points. Sign-off reads a committed copy under [power], and
 # the test suite holds the copy to the grid that the flow builds.
@@ -172,7 +182,7 @@ check-power-sources: $(BUILD_DIR)/sauger_fpu/3_pdn.odb
 
 ci-tile: check-floorplan-sauger_tile
 
-.PHONY: FORCE ci-tile power-sources check-power-sources $(foreach stage,synth floorplan pdn place cts route finish views check-floorplan clean,$(addprefix $(stage)-,$(LEVELS)))
+.PHONY: FORCE ci-tile power-sources check-power-sources check-scan-sauger_tile check-scan-sauger_fpu $(foreach stage,synth floorplan pdn place cts route finish views check-floorplan clean,$(addprefix $(stage)-,$(LEVELS)))
 .SECONDARY:
 FORCE:
 

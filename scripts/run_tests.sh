@@ -59,6 +59,10 @@ step "flow tile" make ci-tile BUILD_DIR="$build" THREADS="$threads"
 # Cell targets of the placed tile
 step "tile targets" python3 scripts/check_targets.py "$build/sauger_tile/4_place.odb"
 
+# Tile clock tree, where its chain is stitched, and a shift through the chain
+step "flow tile clock tree" make cts-sauger_tile BUILD_DIR="$build" THREADS="$threads"
+step "tile scan shift" make check-scan-sauger_tile BUILD_DIR="$build" THREADS="$threads"
+
 # Tile views from its placement, so that the top can be placed without a routed tile
 step "tile views" make views-sauger_tile BUILD_DIR="$build" THREADS="$threads" VIEW_SOURCE=4_place
 
