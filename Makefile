@@ -166,6 +166,11 @@ check-scan-sauger_tile: $(BUILD_DIR)/sauger_tile/$(SCAN_STAGE).odb
 check-scan-sauger_fpu: $(BUILD_DIR)/sauger_fpu/7_finish.odb
 	BUILD_DIR=$(BUILD_DIR) scripts/check_scan.sh sauger_fpu $(BUILD_DIR)/sauger_fpu/7_finish.v $(BUILD_DIR)/sauger_tile/7_finish.v 2>&1 | tee $(BUILD_DIR)/sauger_fpu/reports/check_scan.txt
 
+# Flat timing across the hierarchy
+# Both routed netlists, the top's parasitics and the tile's for each instance, one corner a session.
+flat-timing: $(BUILD_DIR)/sauger_fpu/7_finish.odb $(BUILD_DIR)/sauger_tile/7_finish.odb
+	BUILD_DIR=$(BUILD_DIR) scripts/flat_timing.sh 2>&1 | tee $(BUILD_DIR)/sauger_fpu/reports/flat_timing.txt
+
 # Power feed points of the top for sign-off
 # The grid stage writes the bump landing points. Sign-off reads a committed copy under [power], and
 # the test suite holds the copy to the grid that the flow builds.
@@ -182,7 +187,7 @@ check-power-sources: $(BUILD_DIR)/sauger_fpu/3_pdn.odb
 
 ci-tile: check-floorplan-sauger_tile
 
-.PHONY: FORCE ci-tile power-sources check-power-sources check-scan-sauger_tile check-scan-sauger_fpu $(foreach stage,synth floorplan pdn place cts route finish views check-floorplan clean,$(addprefix $(stage)-,$(LEVELS)))
+.PHONY: FORCE ci-tile flat-timing power-sources check-power-sources check-scan-sauger_tile check-scan-sauger_fpu $(foreach stage,synth floorplan pdn place cts route finish views check-floorplan clean,$(addprefix $(stage)-,$(LEVELS)))
 .SECONDARY:
 FORCE:
 

@@ -9,13 +9,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Test controls
 # In func every flop captures its D input and every clock gate follows its own enable. The flow
 # reads this file without a mode and leaves both controls free, so that the shift paths get hold
-# repair. Their own setup is left to the shift mode, where they have 6 ns across the die and
-# into the tiles, because in func they are constant.
-if {[info exists ::env(SIGNOFF_MODE)]} {
+# repair.
+set flow_mode [expr {![info exists ::env(SIGNOFF_MODE)]}]
+if {!$flow_mode} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-} else {
-  set_input_delay 0 -clock core_clk [get_ports {scan_en test_mode}]
-  set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # On-chip variation
@@ -34,6 +31,14 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival hclk]
+
+# Test controls in the flow
+# They change with the registers' mean clock arrival, like the other inputs. Their setup is not
+# timed, because both are constant in every sign-off mode.
+if {$flow_mode} {
+  set_input_delay {*}$core_outside 0 [get_ports {scan_en test_mode}]
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
 
 # Register-file operands
 set_input_delay {*}$core_outside -max 610 [get_ports rf_*]

@@ -8,10 +8,11 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 set setup_repair_tns 100
+set global_route_options {}
 hook route_pre
 
 # Global routing
-global_route -congestion_report_file $build/reports/6_route_congestion.rpt
+global_route -congestion_report_file $build/reports/6_route_congestion.rpt {*}$global_route_options
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

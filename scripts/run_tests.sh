@@ -50,7 +50,7 @@ step "reset x check" env BUILD_DIR="$build" bash scripts/check_reset_x.sh
 step "signoff lock" signoff lock
 for level in sauger_tile sauger_fpu; do
   step "signoff function $level" signoff_step "$build/ci/$level.function.log" \
-    "signoff/$level.toml" --only "${SIGNOFF_FUNCTION:-lock,design,bench,mutants}" --out "$build/signoff/ci_$level"
+    "signoff/$level.toml" --only "${SIGNOFF_FUNCTION:-lock,design,bench,coverage,mutants}" --out "$build/signoff/ci_$level"
 done
 
 # Tile through global placement, with its floorplan check

@@ -287,7 +287,7 @@ proc delay_branch {loads name} {
     $iterm disconnect
     $iterm connect $net
   }
-  set buffer [make_buffer $name BUFx4_ASAP7_75t_L $centre_x $spine_middle $root_net $net]
+  set buffer [make_buffer ${name}_buf BUFx4_ASAP7_75t_L $centre_x $spine_middle $root_net $net]
   return [list [$buffer findITerm A]]
 }
 
