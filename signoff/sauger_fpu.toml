@@ -74,3 +74,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "synthesis"
 reason = "scan flops are mapped in synthesis and stitched by location after placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_core.gen_policy[*].gen_sync.u_sync.d_reg", "u_regs.request_reg", "u_regs.acknowledge_reg", "ld_ready_reg"]
+reason = "policy bits and the snapshot request cross into core_clk, and the acknowledge and the core's reset state into hclk, each through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.stage[*]_reg"]
+modes = ["func"]
+reason = "core_rst_n may change at any time and is asserted and released on core_clk edges by a three-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_word[*]_reg"]
+to = ["u_regs.snapshot[*]_reg"]
+reason = "the counter select is held by the request handshake; the snapshot loads only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot[*]_reg"]
+to = ["u_regs.u_ahb.read_data[*]_reg"]
+reason = "the snapshot is held until the acknowledge, and the read data loads only after the synchronized acknowledge"
