@@ -72,8 +72,20 @@ lib = { slow = "build/sauger_tile/sauger_tile_slow.lib", typical = "build/sauger
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "scan flops are mapped in synthesis and stitched by location after placement"
+stage = "layout"
+reason = "scan flops are mapped in synthesis with SI tied low, and the nine chains are stitched by location before the clock tree"
+
+# A tiny sum is always exact, so the add lanes never flag underflow, and neither lane divides.
+[[allow]]
+what = "constant_output"
+names = ["res_add0_flags[1]", "res_add0_flags[3]", "res_add0_flags[6]", "res_add0_flags[8]", "res_add0_flags[11]", "res_add0_flags[13]", "res_add0_flags[16]", "res_add0_flags[18]", "res_add0_flags[21]", "res_add0_flags[23]", "res_add0_flags[26]", "res_add0_flags[28]", "res_add0_flags[31]", "res_add0_flags[33]", "res_add0_flags[36]", "res_add0_flags[38]", "res_add1_flags[1]", "res_add1_flags[3]", "res_add1_flags[6]", "res_add1_flags[8]", "res_add1_flags[11]", "res_add1_flags[13]", "res_add1_flags[16]", "res_add1_flags[18]", "res_add1_flags[21]", "res_add1_flags[23]", "res_add1_flags[26]", "res_add1_flags[28]", "res_add1_flags[31]", "res_add1_flags[33]", "res_add1_flags[36]", "res_add1_flags[38]", "res_fma0_flags[3]", "res_fma0_flags[8]", "res_fma0_flags[13]", "res_fma0_flags[18]", "res_fma0_flags[23]", "res_fma0_flags[28]", "res_fma0_flags[33]", "res_fma0_flags[38]", "res_fma1_flags[3]", "res_fma1_flags[8]", "res_fma1_flags[13]", "res_fma1_flags[18]", "res_fma1_flags[23]", "res_fma1_flags[28]", "res_fma1_flags[33]", "res_fma1_flags[38]"]
+reason = "the add lanes' UF and DZ bits and the FMA lanes' DZ bits are constant 0 by IEEE 754"
+
+# Registers are word-aligned 32-bit words with at most ten bits behind them.
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "byte offsets of word-aligned registers, HTRANS[0] (NONSEQ and SEQ are both transfers), and write-data bits with no register bit behind them (policy bits 6 and 7 are reserved)"
 
 # Clock-domain crossings
 [[crossing]]
