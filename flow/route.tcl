@@ -9,6 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 set setup_repair_tns 100
 set global_route_options {}
+set incremental_route_options {}
 hook route_pre
 
 # Global routing
@@ -25,7 +26,7 @@ repair_design
 repair_timing -setup -repair_tns $setup_repair_tns
 repair_timing -hold -hold_margin 8
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/6_route_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $build/reports/6_route_congestion_repair.rpt {*}$incremental_route_options
 check_placement -verbose
 global_connect
 

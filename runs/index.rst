@@ -58,3 +58,23 @@ hard macros. Pictures are in this folder beside each record.
      - 0
      - 25,261
      - 3,184
+   * - R04b
+     - tile
+     - sign-off (OPEN), recorded
+     - +13.0
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 25,261
+     - 3,184
+   * - R05
+     - top
+     - clock tree
+     - -24.3
+     - -4,403
+     - -27.6
+     - n/a
+     - n/a
+     - 30,842
+     - 4,166

@@ -46,3 +46,12 @@ Open: hold at FF has 5.8 ps of margin, and flat timing at the top can read 4 to 
 views for the top were written from this layout; the Makefile still takes them from placement
 unless ``VIEW_SOURCE=7_finish`` is given. ``flow/scan_stitch.tcl`` and ``flow/stream.py`` are not
 yet among the hashed inputs of their stages. The picture is ``tile_routed.png``.
+
+R04b: the same layout signed off again and recorded
+---------------------------------------------------
+
+The tile's finishing stage was run again once the GDS writer stopped writing timestamps (the
+layout is otherwise the same database), and ``signoff run signoff/sauger_tile.toml --record``
+gave the same verdict and figures: SIGNOFF OPEN with 25 checks passed and ``mutants`` open on its
+pending row, setup +13.0 ps, hold +5.75 ps, 11.8 mW, lines and branches 100% covered.
+``runs/signoff.csv`` holds its 15 figures.
