@@ -339,6 +339,11 @@ the spine's centre. The root drives two branches.
   tree builder, which would give them a macro tree of their own, and join the leaf net that
   clocks the nearest ungated spine flop.
 
+* The 80 operand lane gates take their enables late in the cycle from the issue ports. Each is
+  an ICGx4 that clocks its 32 flops directly, with a delay buffer in front of it, so the gate
+  sees its clock only its own delay ahead of its flops. Below the other clock gates the tree
+  builder's own buffers stay.
+
 Tile and spine registers must agree within 30 ps at the slow corner. The clock-tree stage writes
 the two means at each corner to ``reports/5_cts_balance.txt``, and flat timing across the
 hierarchy measures them again on the routed design.

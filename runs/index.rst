@@ -78,3 +78,13 @@ hard macros. Pictures are in this folder beside each record.
      - n/a
      - 30,842
      - 4,166
+   * - R06
+     - top
+     - global route (stopped)
+     - -1,014
+     - n/a
+     - -449.5
+     - 10
+     - n/a
+     - n/a
+     - n/a

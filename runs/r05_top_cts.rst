@@ -4,7 +4,8 @@ R05: the top's clock tree, scan chains and balance against the tiles
 The top was placed again from the routed tile's views (``make place-sauger_fpu``: WNS -17.1 ps,
 TNS -401 ps at placement) and taken through its clock-tree stage three times, and a fourth after two fixes. Each attempt was
 read at the stage's own timing report and the worst paths before the next was started. The
-figures are at SS with 5% derates and 35 ps uncertainty, hold at FF, on placement estimates.
+figures are at SS with 5% derates and 35 ps uncertainty, hold at FF, on placement estimates. The
+kept database was built from commit ``af603e4``.
 
 First attempt
 -------------
@@ -75,3 +76,24 @@ all, most of them on scan shift paths and memory inputs; a few still stand on ``
 The hold misses left are memory write-address and write-data pins (-31 ps) and two scan inputs.
 The picture is ``top_cts.png``: tiles grey, memories yellow, spine cells blue, flops red and clock
 cells green.
+
+Own checks on this database
+---------------------------
+
+``scripts/check_scan.sh sauger_fpu build/sauger_fpu/5_cts.odb build/sauger_tile/7_finish.v``
+traced and shifted all nine chains (997 s of Icarus simulation, 1.1 GB):
+
+::
+
+   chain  scan ports                 clock         flops inverters  shifted output    result
+   0      scan_in[0] -> scan_out[0]  core_clk       2035         0     2035 inverted  PASS
+   7      scan_in[7] -> scan_out[7]  core_clk       2432         0     2432 true      PASS
+   8      scan_in[8] -> scan_out[8]  hclk             59         0       59 inverted  PASS
+   scan flops: 17533, on a chain 17533, off every chain 0
+
+``scripts/flat_timing.sh`` was tried with the clock-tree netlist and a SPEF estimated from the
+placement in place of the routed top (on the first database of the fourth attempt's figures,
+before the net-name fix), so its figures are estimates and the run fails as it must (no routed
+parasitics): tile minus spine clock mean +16.7 ps at SS (+13.8 ps at FF), setup +13.0 ps inside
+the tiles, -32.7 ps across the tile boundary and -37.6 ps inside the top, hold +6.5, +15.5 and
+-20.3 ps.

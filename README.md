@@ -8,41 +8,62 @@ five flags and subnormals in hardware. It is eight copies of one hardened lane t
 feeders, issue and result-bus control, a 64-entry load-data buffer on four SRAM macros and an
 AHB-Lite register block for the gating policy and activity counters.
 
-![Placed lane tile: logic blue, scan flops red, clock gates green](runs/tile_place.png)
+![The top at its clock tree: eight tiles (grey) in two rows around the feeder spine, memories (yellow), spine cells (blue), flops (red) and clock cells (green)](runs/top_cts.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the
 review of the plan is `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model and the testbench are complete
-at full size, and both levels are placed at 1111 ps. Clock trees, routing and sign-off of the
-top are still to come. The placement figures come from commit `a69fee4` (R01 was placed from
-the same RTL and tile scripts at `ab430a9`), the bench figures from `4ecf9c1`, and
-`runs/index.rst` lists the runs.
+The design is **not signed off**. The tile is routed and its whole sign-off run is OPEN:
+every check passes but the control mutants, which stand in `signoff/pending` (R04b, recorded in
+`runs/signoff.csv` at commit `9ea5bc9`). The top has its scan chains and clock tree (R05) but is
+not routed. Its first global routing moved the timing so far from the clock-tree stage's (setup
+-1,014 ps, hold -450 ps before repair) that the run was stopped (R06): the clock tree's leaf nets
+are routed on M1 to M3 like signals, and one 70 um leaf reached its flops with a 1.2 ns slew. The
+top therefore has no GDS and no sign-off run yet. Each figure below names the run that made it,
+and each run record names its commit.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 1111 ps at SS, 5% OCV, 35 ps uncertainty | signed-off setup +13.0 ps, hold +5.8 ps at FF | R04 |
-| Core clock, top (own cells) | same | placed WNS -13.3 ps, TNS -830 ps | R02 |
-| Tile cells | about 24,000 placed | 24,106 placed (25,209 synthesized) | R01 |
-| Top own cells | about 18,000 placed | 23,566 placed at depth 1, 36,057 at depth 2 | R02, R03 |
+| Core clock, tile | 1111 ps at SS, 5% OCV, 35 ps uncertainty; hold at FF | signed off: setup +13.0 ps, hold +5.75 ps | R04b |
+| Core clock, top | same | clock-tree stage: WNS -24.3 ps, TNS -4.4 ns, hold -27.6 ps (placement parasitics); not routed | R05, R06 |
+| Tile and spine clock | within 30 ps at SS | spine minus tile -2.4 ps at SS, -7.0 ps at FF (placement parasitics) | R05 |
+| Placed cells | about 210,000 | 232,930: 8 x 25,261 tile cells and 30,842 top cells at the clock tree | R04b, R05 |
+| Tile cells | about 24,000 placed | 25,261 routed (24,106 at placement) | R04b |
+| Top own cells | about 18,000 placed (limit 36,000) | 30,842 at the clock tree, with 4,147 port buffers and 2,082 hold buffers | R05 |
 | Tile starting utilization | 62% | 61.95% | R01 |
 | Tile outline | 2:1, pins on one long edge | 102.384 x 50.760 um, all pins north on M5 | R01 |
-| Sustained throughput | 4.0 results per cycle | 4.0 (`FIGURE results_per_cycle`) | signoff bench, workload run |
-| Latency | FMA 5, add 3, accumulation spacing 2 | checked cycle-exactly by the bench | signoff bench |
-| Flops behind clock gates | at least 92% | 98.96% (tile 99.30%) | `scripts/check_targets.py` on the synthesized netlists |
-| SLVT share | at most 35% | 0% placed tile | `scripts/check_targets.py` |
+| Top outline | about 3:1 | 425.520 x 146.340 um (2.91:1) | R05 |
+| Channels between tiles | at most 10 um | 3.888 um | `scripts/check_floorplan_top.tcl` |
+| Sustained throughput | 4.0 results per cycle | 4.0 (`FIGURE results_per_cycle`) | sign-off bench, workload run |
+| Latency | FMA 5, add 3, accumulation spacing 2 | checked cycle-exactly by the bench | sign-off bench |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 97.9% | sign-off coverage, R04b and `8a82334` |
+| Flops behind clock gates | at least 92% | 98.96% (tile 99.30%) | `scripts/check_targets.py`, synthesized netlists |
+| SLVT share | at most 35% | tile 0.1% routed, top 3.3% at the clock tree | R04b, R05 |
 | Idle power | at most 15% of full load | 4.95% (estimate) | `scripts/power_ratios.tcl`, synthesis netlists |
 | Scalar power | at most 30% of full load | 14.2% (estimate) | `scripts/power_ratios.tcl`, synthesis netlists |
-| Static IR drop | 3% per rail (top 2%, tile 1%) | tile 0.26%; top not measured | R04 |
-| Channels between tiles | at most 10 um | 3.888 um | top floorplan |
+| Static IR drop | 3% per rail (top 2%, tile 1%) | tile 0.26%; top not routed | R04b |
+| Scan | full scan, chains by location | tile 1 chain of 1,714; top 9 chains of 2,035 to 2,432 (core) and 59 (hclk); every chain shifts in simulation | R04b, R05, `scripts/check_scan.sh` |
 
-The power ratios come from synthesis netlists without a clock tree or parasitics, at SS, and
-are estimates. The SRAM macro has a typical view only, so any figure that rests on its timing is
-an estimate too.
+Figures on placement parasitics are estimates, and so is any figure that rests on the SRAM
+macro's typical-only timing view. The power ratios come from the synthesis netlists, without a
+clock tree or parasitics, of the frozen RTL; a gate-level build on the top's clock-tree netlist
+stopped with an internal fault of Verilator 5.046, so they have not been measured again.
+
+## RTL freeze
+
+The RTL is frozen at commit `c06a996`, the last one that changed `rtl/`. The runs of this pass
+called for no RTL change: the top's misses at the clock tree are the late issue selects and
+lane-gate enables, which the flow works on (R05). From freeze on, CI also runs coverage.
+
+The tile's scan-mapped cell area from synthesis is 3,096.2 um2 (1,714 SDFHx1 flops). With taps
+and clock gates at 62% starting utilization it gives the tile outline of 102.384 x 50.760 um
+(die 5,197.0 um2, core 5,032.8 um2, 61.95% at the floorplan), and the top's outline of
+425.520 x 146.340 um (die 62,270.6 um2) follows from four tile columns with 3.888 um channels and
+a 40.5 um spine. These outlines are ready to join the limits.
 
 ## Repository
 
@@ -55,29 +76,34 @@ an estimate too.
 | `tests/unit/` | Unit benches of the lanes, the buffer, the register block and a top smoke test |
 | `tests/models/` | Simulation models of the SRAM macro, the clock gate and the scan flop |
 | `tests/reset/` | The four-state reset bench |
+| `tests/scan/` | The scan shift simulation's chain tracer and cell models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and each level's settings and hooks |
 | `scripts/` | The project's own checks that the sign-off command does not make, and the test driver |
 | `signoff/` | Sign-off configurations, the specification's locked limits and the pending list |
-| `runs/` | Table of runs and a record of each run that decided something |
+| `runs/` | Table of runs, a record of each run that decided something, and `signoff.csv` |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off, and Yosys with
-`read_slang`, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3 with pytest, and the
-ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. `.ci/run` installs
-pytest.
+`read_slang`, OpenROAD and OpenSTA (`sta`), Verilator 5, Icarus Verilog, KLayout, Python 3 with
+pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
+`.ci/run` installs pytest.
 
 ## Building
 
-    make place-sauger_tile            tile: synthesis, floorplan, power grid, placement
-    make views-sauger_tile            tile abstract and Liberty for the top
-    make place-sauger_fpu             top, with the tile views
-    make finish-sauger_tile           tile to GDS
-    make RTL_PARAMETERS=BYPASS_DEPTH=2 BUILD_DIR=... place-sauger_fpu    the other bypass depth
+    make finish-sauger_tile           tile: synthesis to GDS (stages 1_synth to 7_finish)
+    make views-sauger_tile            tile abstract, Liberty a corner and clock insertion for the top
+    make finish-sauger_fpu            top to GDS, with the tile's views and layout
+    make views-sauger_fpu             top abstract and Liberty
+    make check-scan-sauger_fpu        shift through all nine chains of the finished top
+    make flat-timing                  flat timing of the top with every tile inside
+    make power-sources                the top's bump feed points for sign-off (after a grid change)
 
 Each stage writes a checkpoint under `build/LEVEL/` and reruns only when the content of its
-inputs changes. `THREADS` sets the thread count (default 4).
+inputs changes. `THREADS` sets the thread count (default 4), and `VIEW_SOURCE` the tile
+checkpoint that its views are written from (default `7_finish`). Sign-off is
+`signoff run signoff/sauger_tile.toml` and `signoff run signoff/sauger_fpu.toml`.
 
 ## Testing
 
@@ -86,17 +112,30 @@ The test command is
     make test
 
 It runs the reference model's tests, the unit benches, the four-state reset simulation,
-`signoff run --only lock,design,bench,mutants` at both levels, the tile through placement with
-its floorplan check and cell targets, the top's synthesis, and `signoff run --early` on both
-levels, then prints a pass and fail count. It took 29 minutes on 8 threads (commit `4ecf9c1`),
-above the 20 minutes aimed at; the two mutant runs are 14 of them. The top's smoke bench
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile through its clock
+tree with its floorplan check, cell targets and a shift through its scan chain, the top through
+placement with its floorplan check and power feed points, and `signoff run --early` on both
+placed levels, then prints a pass and fail count. It took 40 minutes on 8 threads in a clean clone with an empty HOME (commit `8a82334`): 19 steps passed, the two function runs taking 12 of them. The top's smoke bench
 (`tests/unit/run_fpu_smoke.sh`) is left out for time; the sign-off bench covers the top.
 
 ## Open items
 
 - `signoff/pending` lists what the sign-off command finds unmet: at the tile level the bench
-  catches 13 of 20 control mutants (bar 14).
-- The tile's whole sign-off run is OPEN (R04): every check passes but the mutants, and the record
-  of its figures. The top's clock tree, routing, GDS and sign-off are not done.
-- The top's own placed cell count is above the plan's 18,000 (R02, R03), and its late issue
-  selects miss by 13 ps at placement.
+  catches 13 of 20 control mutants (bar 14); the seven survivors are stage clock-gate enables.
+- The top is not routed, has no GDS and no sign-off run (R06). The next run keeps the clock
+  tree's leaf nets short and estimates them on the layers they get. The top's flat timing, its
+  shift simulation on the finished netlist and its IR drop wait for the routed layout.
+- At the clock tree the top misses setup by 24 ps (operand selects and lane-gate enables from
+  the issue ports) and hold by 28 ps (memory write pins).
+- The top's own cell count (30,842) is far above the plan's 18,000; port buffers (4,147) and hold
+  buffers (2,082) are a fifth of it.
+- Weaknesses found and not yet covered: no run raises `test_mode`; bypass stage 2 is untested at
+  depth 1; the counter wrap is not simulated; the four-state check covers power-up only; a
+  randomly delayed synchronizer capture is not simulated; at the top, mutants of the reset term
+  in an issue-control gate enable and of the core reset in the buffer read valid survive (the
+  mutant bars are met).
+- Own checks (`scripts/`) and how each was seen to fail: `check_scan.sh` (a rewired SI, a tied
+  SE, a falling-edge flop, a missing file, a time-out), `flat_timing.sh` (a tightened clock, a
+  missing SPEF, a black box, a time-out), `check_floorplan_top.tcl` (a memory turned to MY, moved
+  pins, a tile turned to R0), `check_reset_x.sh`, `check_targets.py` and the power scripts, as
+  recorded in earlier runs.
