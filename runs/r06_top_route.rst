@@ -61,6 +61,37 @@ short (a cluster diameter for the tree builder, in particular on the sparse unga
 tree) and to estimate leaf nets at the clock-tree stage with the lower layers' resistance, so that
 the tree is built for the wires it will get.
 
+Trials on the clock-tree database
+---------------------------------
+
+Three changes were tried on copies of the R05 database and judged at global routing, outside the
+flow (none is committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - Tree builder with ``-sink_clustering_max_diameter 20 -sink_clustering_size 10``
+     - the same tree, leaf for leaf (same buffers, same balance figures); stopped
+   * - Clock wires estimated on M3 instead of M5 while the tree is built
+     - the same tree again (spine minus tile -5.9 ps at SS on the new estimate); stopped
+   * - ``repair_clock_nets -max_wire_length 25`` after the tree
+     - 166 buffers on 44 clock nets; on the global routes setup -1,092 ps, hold -347 ps, spine
+       register arrivals 491 to 912 ps at SS: no better
+
+The last trial's worst hold path shows where the long wires are. The tree builder puts the 182
+clock-gate inputs on a tree of their own, as it does for macros, and clusters only the register
+sinks, so that tree's leaves run far:
+
+::
+
+   59.2   20.2   81.7  385.3 ^ clkbuf_leaf_13_core_clk/Y (BUFx8_ASAP7_75t_L)
+   1.6   16.8  165.3  550.6 ^ u_ldb.u_request_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+
+The next run builds the clock-gate level by hand, per column like the tile trunk, so that no
+leaf of the tree builder spans more than a column's slice.
+
 Not done
 --------
 

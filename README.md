@@ -122,8 +122,9 @@ placed levels, then prints a pass and fail count. It took 40 minutes on 8 thread
 
 - `signoff/pending` lists what the sign-off command finds unmet: at the tile level the bench
   catches 13 of 20 control mutants (bar 14); the seven survivors are stage clock-gate enables.
-- The top is not routed, has no GDS and no sign-off run (R06). The next run keeps the clock
-  tree's leaf nets short and estimates them on the layers they get. The top's flat timing, its
+- The top is not routed, has no GDS and no sign-off run (R06). Three trials on the clock tree
+  (cluster limits, a higher clock-wire resistance, splitting long clock wires) did not shorten the
+  tree builder's leaves to the clock gates; the next run builds that level by hand, per column. The top's flat timing, its
   shift simulation on the finished netlist and its IR drop wait for the routed layout.
 - At the clock tree the top misses setup by 24 ps (operand selects and lane-gate enables from
   the issue ports) and hold by 28 ps (memory write pins).
