@@ -10,10 +10,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # tree is routed on M4 to M6.
 set_wire_rc -clock -layer M5
 set setup_repair_tns 100
+# Tree builder options; a level's cts_pre hook may add clustering limits.
+set cts_options {-sink_clustering_enable}
 hook cts_pre
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable
+  {*}$cts_options
 set_propagated_clock [all_clocks]
 hook cts_tree
 

@@ -31,3 +31,11 @@ buffer_ports -inputs -outputs
 # At this size a repair of every violating endpoint runs for hours. The worst 30% share the issue
 # fan-out trees with the rest, so repairing those mends most of the others too.
 set setup_repair_tns 30
+
+# Clustering
+# Left to itself, the tree builder puts the 182 clock-gate inputs on a tree of their own (as it does
+# for macros) in clusters of four up to 205 um across, and clusters the sparse ungated registers by
+# buffer load alone. Those leaves ran up to 70 um on M2 and M3 once routed, with slews over 1 ns
+# (run R06). Both kinds of cluster are held to 25 um across.
+lappend cts_options -macro_clustering_size 8 -macro_clustering_max_diameter 25 \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 25

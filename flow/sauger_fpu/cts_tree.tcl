@@ -96,9 +96,11 @@ foreach iterm $tree_inputs {
 set spine_loads [list [[make_buffer clk_tree_buf BUFx12_ASAP7_75t_L $centre_x $spine_middle $root_net $tree_net] findITerm A]]
 
 # Macro clocks
-# Each macro gets a clock buffer of its own beside its clock pins. The buffer hangs on the net one
-# level above the leaf that clocks the nearest ungated spine flop, so the macro sees about the
-# flops' own arrival without loading their leaf.
+# Each macro gets a clock buffer of its own beside its clock pins. The buffer hangs on the net two
+# levels above the leaf that clocks the nearest ungated spine flop, so the macro sees about the
+# flops' own arrival without loading their leaf. One level up, the buffer's long wire put the
+# macros 47 ps behind the flops' mean at FF, and the write pins, which need 50 ps of hold, missed
+# it by 55 ps from the load ports.
 proc on_free_tree {net} {
   for {set depth 0} {$depth < 20} {incr depth} {
     if {[$net getName] eq "clk_tree"} {
@@ -150,6 +152,10 @@ dict for {name terms} $macro_pins {
     }
   }
   set source [[$best findITerm A] getNet]
+  set upper [$source getFirstOutput]
+  if {$upper ne "NULL" && [string match BUF* [[[$upper getInst] getMaster] getName]]} {
+    set source [[[$upper getInst] findITerm A] getNet]
+  }
   set index [regsub -all {[^0-9]} [lindex [split $name .] 1] {}]
   set net [make_net clk_macro_$index]
   set x [micron [expr {[$box xMin] - 2 * $dbu}]]
@@ -244,6 +250,92 @@ dict for {name group} $gate_groups {
 set shifts [lsort -real $shifts]
 puts [format "cts: %d lane gates drive their flops, %d buffers removed; flops moved %.1f to %.1f ps, median %.1f ps" \
   [llength $lane_gates] $removed [lindex $shifts 0] [lindex $shifts end] [lindex $shifts [expr {[llength $shifts] / 2}]]]
+
+# Long leaves
+# The router keeps only clock nets that drive buffers alone on the clock layers, and takes a net
+# that reaches a register or a clock gate for a leaf, routed on M2 and M3 like a signal. The tree
+# builder leaves some such nets 60 to 160 um long on its sparse trees (the ungated registers and
+# the clock gates), and routed on the lower layers they reached their sinks with slews over 1 ns
+# (run R06). Every leaf longer than 30 um is cut into 20 um squares, each clocked by a buffer of its
+# own, so the long wire drives buffers only. The lane gates' own nets are left as they are.
+proc clock_net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  micron [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+proc is_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set leaf_cut 30.0
+set square 20.0
+set split_nets 0
+set split_buffers 0
+set long_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+  if {[is_leaf $net] && [clock_net_span $net] > $leaf_cut} {
+    lappend long_leaves $net
+  }
+}
+foreach net $long_leaves {
+  set origin_x inf
+  set origin_y inf
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [$iterm getBBox]
+    set origin_x [expr {min($origin_x, [micron [$box xMin]])}]
+    set origin_y [expr {min($origin_y, [micron [$box yMin]])}]
+    lappend sinks $iterm
+  }
+  set squares [dict create]
+  foreach iterm $sinks {
+    set box [$iterm getBBox]
+    set key [expr {int(([micron [$box xMin]] - $origin_x) / $square)}],[expr {int(([micron [$box yMin]] - $origin_y) / $square)}]
+    dict lappend squares $key $iterm
+  }
+  set index 0
+  dict for {key members} $squares {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $members {
+      set box [$iterm getBBox]
+      set sum_x [expr {$sum_x + [micron [$box xMin]]}]
+      set sum_y [expr {$sum_y + [micron [$box yMin]]}]
+      $iterm disconnect
+    }
+    set count [llength $members]
+    set master [expr {$count > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    set name "[$net getName]_split_$index"
+    set split_net [make_net $name]
+    make_buffer ${name}_buf $master [expr {$sum_x / $count}] [expr {$sum_y / $count}] $net $split_net
+    foreach iterm $members {
+      $iterm connect $split_net
+    }
+    incr index
+    incr split_buffers
+  }
+  incr split_nets
+}
+puts "cts: $split_nets clock leaves over $leaf_cut um cut into $split_buffers squares of $square um"
 
 # Balance
 proc register_mean {corner} {

@@ -9,3 +9,12 @@ set setup_repair_tns 30
 # and two in the north margin. The detailed router is left to clear them.
 set global_route_options {-critical_nets_percentage 0 -allow_congestion}
 set incremental_route_options {-allow_congestion}
+
+# Layer adjustment
+# Each macro column leaves the spine's horizontal wires the 6 um above and below the macro on M2
+# and M4, and M6 over it. With a quarter of every layer held back, that was about 860 tracks for
+# about 900 wires, and the router sent the rest round through the die's margins, up to 300 um out
+# of their way (run R07). M4 to M7 keep a tenth back instead, and M2 and M3, which the cells' pins
+# crowd, a quarter.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
