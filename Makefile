@@ -103,12 +103,26 @@ $(BUILD_DIR)/%/6_route.inputs: $(BUILD_DIR)/%/5_cts.odb FORCE
 $(BUILD_DIR)/%/6_route.odb: $(BUILD_DIR)/%/6_route.inputs
 	$(call run_stage,$(OPENROAD) flow/route.tcl,6_route)
 
+# 6b Timing ECO
+# The top fixes the hold misses that repair leaves on its routed database, and finishes from the
+# ECO's database. The tile finishes from its routing.
+$(BUILD_DIR)/%/6_eco.inputs: $(BUILD_DIR)/%/6_route.odb FORCE
+	$(call record_inputs,$(call openroad_files,$*) flow/eco.tcl $(wildcard flow/$*/eco*.tcl) $<)
+
+$(BUILD_DIR)/%/6_eco.odb: $(BUILD_DIR)/%/6_eco.inputs
+	$(call run_stage,$(OPENROAD) flow/eco.tcl,6_eco)
+
+$(foreach level,$(LEVELS),$(eval eco-$(level): $(BUILD_DIR)/$(level)/6_eco.odb))
+
 # 7 Finishing
-$(BUILD_DIR)/%/7_finish.inputs: $(BUILD_DIR)/%/6_route.odb FORCE
+finish_source = $(if $(filter sauger_fpu,$(1)),6_eco,6_route)
+
+.SECONDEXPANSION:
+$(BUILD_DIR)/%/7_finish.inputs: $(BUILD_DIR)/%/$$(call finish_source,$$*).odb FORCE
 	$(call record_inputs,$(call openroad_files,$*) flow/finish.tcl flow/stream.py $(wildcard flow/$*/finish*.tcl) $<)
 
 $(BUILD_DIR)/%/7_finish.odb: $(BUILD_DIR)/%/7_finish.inputs
-	$(call run_stage,$(OPENROAD) flow/finish.tcl,7_finish)
+	$(call run_stage,env FINISH_SOURCE=$(call finish_source,$*) $(OPENROAD) flow/finish.tcl,7_finish)
 
 # Stage targets by level
 $(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD_DIR)/$(level)/1_synth.v))

@@ -1,6 +1,10 @@
 # Fill, the level's netlist, DEF and GDS, and timing on extracted parasitics
 source flow/open.tcl
-read_db $build/6_route.odb
+set source 6_route
+if {[info exists ::env(FINISH_SOURCE)]} {
+  set source $::env(FINISH_SOURCE)
+}
+read_db $build/$source.odb
 set ::clock_tree_built 1
 read_constraints
 

@@ -10,6 +10,7 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 set setup_repair_tns 100
 set global_route_options {}
 set incremental_route_options {}
+set incremental_repair 1
 hook route_pre
 
 # Global routing
@@ -21,12 +22,18 @@ report_worst_slack -min
 # Repair on global routes
 # Wire estimates from the routes are longer than from placement, so setup and hold are repaired
 # again and the moved cells legalized before the routes are patched.
-global_route -start_incremental
+if {$incremental_repair} {
+  global_route -start_incremental
+}
 repair_design
 repair_timing -setup -repair_tns $setup_repair_tns
 repair_timing -hold -hold_margin 8
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/6_route_congestion_repair.rpt {*}$incremental_route_options
+if {$incremental_repair} {
+  global_route -end_incremental -congestion_report_file $build/reports/6_route_congestion_repair.rpt {*}$incremental_route_options
+} else {
+  global_route -congestion_report_file $build/reports/6_route_congestion_repair.rpt {*}$global_route_options
+}
 check_placement -verbose
 global_connect
 
@@ -43,6 +50,7 @@ if {[check_antennas -report_file $build/reports/6_route_antenna_global.rpt]} {
 detailed_route -output_drc $build/reports/6_route_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
+  write_db $build/6_route_unclean.odb
   utl::error FLW 20 "detailed routing left $violations violations, see $build/reports/6_route_drc.rpt"
 }
 set antennas [check_antennas -report_file $build/reports/6_route_antenna.rpt]

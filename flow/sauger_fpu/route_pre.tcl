@@ -18,3 +18,8 @@ set incremental_route_options {-allow_congestion}
 # crowd, a quarter.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
+
+# Repair without incremental routing
+# The incremental router stopped in the first setup repair on the global routes with a negative
+# edge usage (GRT-0228, usage 65535 against 3300). The repaired netlist is routed afresh instead.
+set incremental_repair 0

@@ -1,0 +1,115 @@
+# Timing ECO on the routed database: delay cells for the hold misses that repair leaves
+source flow/open.tcl
+read_db $build/6_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set eco_hold_margin 5
+set eco_delay_cell BUFx2_ASAP7_75t_R
+hook eco_pre
+
+# Parasitics of the routed database
+foreach corner $corners {
+  read_spef -corner $corner $build/6_route.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# Hold misses
+# Each endpoint below the margin at the hold corner gets a chain of delay cells in front of its pin,
+# as long as the setup slack at the slow corner covers the chain. A BUFx2 driving the next one
+# takes about 11 ps at FF and 30 ps at SS (the hold buffers of run R07). The chain is placed next
+# to the pin, so only the endpoint's own net is rerouted.
+set delay_fast 11.0
+set delay_slow 30.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set touched {}
+set locked {}
+set inserted 0
+set skipped {}
+# Path ends go stale once timing is updated, so endpoints and slacks are read out first, and the
+# setup slacks after.
+set ends {}
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max $eco_hold_margin] {
+  lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+}
+set misses {}
+foreach end $ends {
+  lassign $end pin slack
+  lappend misses [list [get_full_name $pin] $slack $pin [sta::sta_to_db_pin $pin] [get_property $pin slack_max]]
+}
+puts "eco: [llength $misses] hold endpoints below $eco_hold_margin ps"
+foreach miss $misses {
+  lassign $miss name slack pin iterm setup
+  set needed [expr {int(ceil(($eco_hold_margin - $slack) / $delay_fast))}]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    lappend skipped "$name is no instance pin"
+    continue
+  }
+  if {$setup eq "" || $setup - $needed * $delay_slow < 20.0} {
+    lappend skipped [format "%s hold %.1f ps, setup %s ps" $name $slack $setup]
+    continue
+  }
+  set box [[$iterm getInst] getBBox]
+  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  for {set index 0} {$index < $needed} {incr index} {
+    lappend touched [[$iterm getNet] getName]
+    insert_buffer -buffer_cell $eco_delay_cell -load_pins [list $pin] -location $location \
+      -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+    incr inserted
+  }
+}
+puts "eco: $inserted delay cells inserted, [llength $skipped] endpoints left"
+foreach line $skipped {
+  puts "eco: left $line"
+}
+
+# Placement
+# Only the new cells move: every other instance is locked while they are legalized.
+foreach inst [$block getInsts] {
+  if {![string match eco_hold_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Routing
+# The nets that gained a delay cell lose their wires and are routed again with the new nets.
+global_route -start_incremental
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt -allow_congestion
+detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  write_db $build/6_eco_unclean.odb
+  utl::error FLW 22 "ECO routing left $violations violations, see $build/reports/6_eco_drc.rpt"
+}
+global_connect
+write_db $build/6_eco.odb
+
+# Reports on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/6_eco.spef
+}
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded > $build/reports/6_eco_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -format full_clock_expanded > $build/reports/6_eco_hold.rpt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
