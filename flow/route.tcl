@@ -46,8 +46,13 @@ if {[check_antennas -report_file $build/reports/6_route_antenna_global.rpt]} {
   check_placement -verbose
 }
 
+# Checkpoint of the global routes, from which detailed routing can be tried again
+write_db $build/6_groute.odb
+write_guides $build/6_groute.guide
+
 # Detailed routing
-detailed_route -output_drc $build/reports/6_route_drc.rpt -droute_end_iter 64 -verbose 1
+# Each iteration writes its violations, so that a run stopped early still shows where they lie.
+detailed_route -output_drc $build/reports/6_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
   write_db $build/6_route_unclean.odb

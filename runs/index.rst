@@ -88,3 +88,13 @@ hard macros. Pictures are in this folder beside each record.
      - n/a
      - n/a
      - n/a
+   * - R07
+     - top
+     - detailed route, iteration 0 (stopped)
+     - -26.4 (global routes)
+     - -6,254
+     - +8.1 (global routes)
+     - 0
+     - 23,872
+     - 31,316 (clock tree)
+     - n/a

@@ -1,5 +1,6 @@
 # Layout picture of a placed or routed level: klayout -zz -r scripts/layout_picture.py
 #   -rd def_file=DEF -rd png_file=PNG [-rd lefs="A.lef B.lef"] [-rd layers="M1,M2"] [-rd width=1600]
+#   [-rd markers=DRC_REPORT]
 import os
 import re
 
@@ -37,7 +38,7 @@ top = max(layout.top_cells(), key=lambda cell: cell.bbox().area())
 
 # Instance classes as filled boxes
 classes = {"DIE": (999, 0x000000), "BLOCKS": (1000, 0xa0a0a0), "MEMORIES": (1001, 0xffcc00), "CELLS": (1002, 0x3366cc),
-           "FLOPS": (1003, 0xcc3333), "CLOCK": (1004, 0x22aa22)}
+           "FLOPS": (1003, 0xcc3333), "CLOCK": (1004, 0x22aa22), "MARKERS": (1005, 0xff00ff)}
 targets = {name: layout.layer(pya.LayerInfo(number, 0, name)) for name, (number, _) in classes.items()}
 top.shapes(targets["DIE"]).insert(pya.Path([pya.Point(top.bbox().left, top.bbox().bottom),
     pya.Point(top.bbox().left, top.bbox().top), pya.Point(top.bbox().right, top.bbox().top),
@@ -61,6 +62,26 @@ for instance in top.each_inst():
     else:
         kind = "CELLS"
     top.shapes(targets[kind]).insert(box)
+
+# Router violations
+# Each marker of a detailed-routing report is drawn at least 1.5 um wide, so that single ones show.
+marker_file = globals().get("markers", "")
+marker_count = 0
+if marker_file:
+    grow = int(round(0.75 / layout.dbu))
+    for line in open(marker_file):
+        found = re.search(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\)", line)
+        if not found:
+            continue
+        left, bottom, right, top_edge = (int(round(float(value) / layout.dbu)) for value in found.groups())
+        centre_x = (left + right) // 2
+        centre_y = (bottom + top_edge) // 2
+        top.shapes(targets["MARKERS"]).insert(pya.Box(min(left, centre_x - grow), min(bottom, centre_y - grow),
+                                                       max(right, centre_x + grow), max(top_edge, centre_y + grow)))
+        marker_count += 1
+    if marker_count == 0:
+        raise RuntimeError(f"layout_picture: no marker read from {marker_file}")
+    print("markers", marker_count)
 
 view = pya.LayoutView()
 cellview = view.show_layout(layout, True)

@@ -17,23 +17,23 @@ review of the plan is `doc/design_review.rst`.
 
 The design is **not signed off**. The tile is routed and its whole sign-off run is OPEN:
 every check passes but the control mutants, which stand in `signoff/pending` (R04b, recorded in
-`runs/signoff.csv` at commit `9ea5bc9`). The top has its scan chains and clock tree (R05) but is
-not routed. Its first global routing moved the timing so far from the clock-tree stage's (setup
--1,014 ps, hold -450 ps before repair) that the run was stopped (R06): the clock tree's leaf nets
-are routed on M1 to M3 like signals, and one 70 um leaf reached its flops with a 1.2 ns slew. The
-top therefore has no GDS and no sign-off run yet. Each figure below names the run that made it,
-and each run record names its commit.
+`runs/signoff.csv` at commit `9ea5bc9`). The top has its scan chains and clock tree, and its
+global routing now holds the clock-tree stage's timing (R07: setup -26.4 ps and hold +8.1 ps
+after repair on the global routes, no congestion reported). Its detailed routing does not
+converge yet: the first iteration left 23,872 violations after 57 minutes, and the run was
+stopped (R07). The top therefore has no GDS and no sign-off run yet. Each figure below names the
+run that made it, and each run record names its commit.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 1111 ps at SS, 5% OCV, 35 ps uncertainty; hold at FF | signed off: setup +13.0 ps, hold +5.75 ps | R04b |
-| Core clock, top | same | clock-tree stage: WNS -24.3 ps, TNS -4.4 ns, hold -27.6 ps (placement parasitics); not routed | R05, R06 |
-| Tile and spine clock | within 30 ps at SS | spine minus tile -2.4 ps at SS, -7.0 ps at FF (placement parasitics) | R05 |
-| Placed cells | about 210,000 | 232,930: 8 x 25,261 tile cells and 30,842 top cells at the clock tree | R04b, R05 |
+| Core clock, top | same | global routes after repair: WNS -26.4 ps, hold +8.1 ps (clock tree: -34.9 ps, -35.8 ps); not detail-routed | R07 |
+| Tile and spine clock | within 30 ps at SS | spine minus tile -7.3 ps at SS, -8.8 ps at FF (placement parasitics) | R07 |
+| Placed cells | about 210,000 | 233,404: 8 x 25,261 tile cells and 31,316 top cells at the clock tree | R04b, R07 |
 | Tile cells | about 24,000 placed | 25,261 routed (24,106 at placement) | R04b |
-| Top own cells | about 18,000 placed (limit 36,000) | 30,842 at the clock tree, with 4,147 port buffers and 2,082 hold buffers | R05 |
+| Top own cells | about 18,000 placed (limit 36,000) | 31,316 at the clock tree, with 4,147 port buffers | R07 |
 | Tile starting utilization | 62% | 61.95% | R01 |
 | Tile outline | 2:1, pins on one long edge | 102.384 x 50.760 um, all pins north on M5 | R01 |
 | Top outline | about 3:1 | 425.520 x 146.340 um (2.91:1) | R05 |
@@ -42,16 +42,19 @@ and each run record names its commit.
 | Latency | FMA 5, add 3, accumulation spacing 2 | checked cycle-exactly by the bench | sign-off bench |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 97.9% | sign-off coverage, R04b and `8a82334` |
 | Flops behind clock gates | at least 92% | 98.96% (tile 99.30%) | `scripts/check_targets.py`, synthesized netlists |
-| SLVT share | at most 35% | tile 0.1% routed, top 3.3% at the clock tree | R04b, R05 |
-| Idle power | at most 15% of full load | 4.95% (estimate) | `scripts/power_ratios.tcl`, synthesis netlists |
-| Scalar power | at most 30% of full load | 14.2% (estimate) | `scripts/power_ratios.tcl`, synthesis netlists |
+| SLVT share | at most 35% | tile 0.1% routed, top 3.4% at the clock tree | R04b, R07 |
+| Idle power | at most 15% of full load | 6.55% (estimate): 5.83 of 89.02 mW | `scripts/power_activity.sh`, routed tile under the top's clock-tree netlist (R07 tree) |
+| Scalar power | at most 30% of full load | 15.8% (estimate): 14.08 of 89.02 mW | same |
 | Static IR drop | 3% per rail (top 2%, tile 1%) | tile 0.26%; top not routed | R04b |
 | Scan | full scan, chains by location | tile 1 chain of 1,714; top 9 chains of 2,035 to 2,432 (core) and 59 (hclk); every chain shifts in simulation | R04b, R05, `scripts/check_scan.sh` |
 
 Figures on placement parasitics are estimates, and so is any figure that rests on the SRAM
-macro's typical-only timing view. The power ratios come from the synthesis netlists, without a
-clock tree or parasitics, of the frozen RTL; a gate-level build on the top's clock-tree netlist
-stopped with an internal fault of Verilator 5.046, so they have not been measured again.
+macro's typical-only timing view. The power figures come from gate-level simulation of the
+bench's idle, scalar and workload runs on the routed tile (with its SPEF) under the top's
+clock-tree netlist, whose own nets count only pin capacitance, so they are estimates until the
+top is routed. They are at SS and leave out the macros (19.9 mW in every run). The synthesis
+netlists had given 4.95% and 14.2%. Verilator 5.046 builds the clock-tree netlist only with
+`-fno-gate`: with its gate optimization it stops with an internal fault.
 
 ## RTL freeze
 
@@ -94,6 +97,7 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms
 
     make finish-sauger_tile           tile: synthesis to GDS (stages 1_synth to 7_finish)
     make views-sauger_tile            tile abstract, Liberty a corner and clock insertion for the top
+    make eco-sauger_fpu               top: delay cells before the hold misses on the routed database
     make finish-sauger_fpu            top to GDS, with the tile's views and layout
     make views-sauger_fpu             top abstract and Liberty
     make check-scan-sauger_fpu        shift through all nine chains of the finished top
@@ -122,14 +126,20 @@ placed levels, then prints a pass and fail count. It took 40 minutes on 8 thread
 
 - `signoff/pending` lists what the sign-off command finds unmet: at the tile level the bench
   catches 13 of 20 control mutants (bar 14); the seven survivors are stage clock-gate enables.
-- The top is not routed, has no GDS and no sign-off run (R06). Three trials on the clock tree
-  (cluster limits, a higher clock-wire resistance, splitting long clock wires) did not shorten the
-  tree builder's leaves to the clock gates; the next run builds that level by hand, per column. The top's flat timing, its
-  shift simulation on the finished netlist and its IR drop wait for the routed layout.
-- At the clock tree the top misses setup by 24 ps (operand selects and lane-gate enables from
-  the issue ports) and hold by 28 ps (memory write pins).
-- The top's own cell count (30,842) is far above the plan's 18,000; port buffers (4,147) and hold
-  buffers (2,082) are a fifth of it.
+- The top is not detail-routed and has no GDS and no sign-off run (R07). Its global routing
+  holds the clock-tree stage's timing now that the clock leaves are short and the macro columns
+  have enough horizontal tracks, but the first detailed-routing iteration left 23,872 violations.
+  Where they lie is not yet read; the route stage now writes each iteration's violations and a
+  checkpoint of the global routes, so that routing can be tried again from it. The top's flat
+  timing, its shift simulation on the finished netlist, its IR drop and the power figures on its
+  own parasitics wait for the routed layout.
+- At the clock tree the top misses setup by 35 ps (operand selects and lane-gate enables from
+  the issue ports) and hold by 36 ps (scan inputs and memory write pins); repair on the global
+  routes left setup at -26.4 ps and met hold. A timing ECO stage (`make eco-sauger_fpu`) puts
+  delay cells before the hold misses left on the routed database; it has run only on the
+  clock-tree database with placement parasitics (276 endpoints, 478 cells, hold +5.0 ps).
+- The top's own cell count (31,316 at the clock tree) is far above the plan's 18,000; port
+  buffers (4,147) are an eighth of it.
 - Weaknesses found and not yet covered: no run raises `test_mode`; bypass stage 2 is untested at
   depth 1; the counter wrap is not simulated; the four-state check covers power-up only; a
   randomly delayed synchronizer capture is not simulated; at the top, mutants of the reset term
