@@ -7,6 +7,8 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set eco_hold_margin 5
 set eco_delay_cell BUFx2_ASAP7_75t_R
+set eco_end_iter 64
+set eco_violations_fatal 1
 hook eco_pre
 
 # Parasitics of the routed database
@@ -67,35 +69,43 @@ foreach line $skipped {
   puts "eco: left $line"
 }
 
-# Placement
-# Only the new cells move: every other instance is locked while they are legalized.
-foreach inst [$block getInsts] {
-  if {![string match eco_hold_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Placement and routing, only where cells were inserted
+if {$inserted > 0} {
+  # Placement
+  # Only the new cells move: every other instance is locked while they are legalized.
+  foreach inst [$block getInsts] {
+    if {![string match eco_hold_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 
-# Routing
-# The nets that gained a delay cell lose their wires and are routed again with the new nets.
-global_route -start_incremental
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  # Routing
+  # The nets that gained a delay cell lose their wires and are routed again with the new nets.
+  global_route -start_incremental
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-}
-global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt -allow_congestion
-detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-  write_db $build/6_eco_unclean.odb
-  utl::error FLW 22 "ECO routing left $violations violations, see $build/reports/6_eco_drc.rpt"
+  global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt -allow_congestion
+  detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter $eco_end_iter -verbose 1
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    write_db $build/6_eco_unclean.odb
+    if {$eco_violations_fatal} {
+      utl::error FLW 22 "ECO routing left $violations violations, see $build/reports/6_eco_drc.rpt"
+    }
+    utl::warn FLW 24 "ECO routing left $violations violations, see $build/reports/6_eco_drc.rpt; the stage goes on as this level's settings allow"
+  }
+} else {
+  puts "eco: no delay cells, the routed database is kept as it is"
 }
 global_connect
 write_db $build/6_eco.odb

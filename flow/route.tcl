@@ -11,6 +11,11 @@ set setup_repair_tns 100
 set global_route_options {}
 set incremental_route_options {}
 set incremental_repair 1
+# Detailed routing: iterations at most, and whether violations left at the end stop the stage. A
+# level that lets them pass still writes its checkpoint, with the count in a report, so that the
+# run reaches fill, GDS and sign-off, whose DRC then shows them.
+set route_end_iter 64
+set route_violations_fatal 1
 hook route_pre
 
 # Global routing
@@ -52,11 +57,17 @@ write_guides $build/6_groute.guide
 
 # Detailed routing
 # Each iteration writes its violations, so that a run stopped early still shows where they lie.
-detailed_route -output_drc $build/reports/6_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build/reports/6_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $route_end_iter -verbose 1
 set violations [detailed_route_num_drvs]
+set summary [open $build/reports/6_route_violations.txt w]
+puts $summary "detailed routing violations: $violations after at most $route_end_iter iterations"
+close $summary
 if {$violations > 0} {
   write_db $build/6_route_unclean.odb
-  utl::error FLW 20 "detailed routing left $violations violations, see $build/reports/6_route_drc.rpt"
+  if {$route_violations_fatal} {
+    utl::error FLW 20 "detailed routing left $violations violations, see $build/reports/6_route_drc.rpt"
+  }
+  utl::warn FLW 23 "detailed routing left $violations violations, see $build/reports/6_route_drc.rpt; the stage goes on as this level's settings allow"
 }
 set antennas [check_antennas -report_file $build/reports/6_route_antenna.rpt]
 if {$antennas > 0} {

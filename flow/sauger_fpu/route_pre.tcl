@@ -23,3 +23,11 @@ set_global_routing_layer_adjustment M4-M7 0.10
 # The incremental router stopped in the first setup repair on the global routes with a negative
 # edge usage (GRT-0228, usage 65535 against 3300). The repaired netlist is routed afresh instead.
 set incremental_repair 0
+
+# Detailed routing
+# In run R07 the first iteration alone took 57 minutes on 8 threads and left 23,872 violations.
+# The first full pass takes the top to GDS and sign-off however dirty the routing is, so the
+# stage stops after 20 iterations and goes on with what is left; the count stands in
+# reports/6_route_violations.txt and sign-off's DRC shows each one.
+set route_end_iter 20
+set route_violations_fatal 0

@@ -1,0 +1,6 @@
+# Timing ECO at the top
+# The routing that the ECO starts from may still hold violations (route_pre.tcl), and the ECO's
+# router would work on all of them again. It stops after 8 iterations and goes on with what is
+# left, as the route stage does.
+set eco_end_iter 8
+set eco_violations_fatal 0
