@@ -9,6 +9,7 @@ set eco_hold_margin 5
 set eco_delay_cell BUFx2_ASAP7_75t_R
 set eco_end_iter 64
 set eco_violations_fatal 1
+set eco_reroute_violations 0
 hook eco_pre
 
 # Parasitics of the routed database
@@ -69,8 +70,46 @@ foreach line $skipped {
   puts "eco: left $line"
 }
 
-# Placement and routing, only where cells were inserted
-if {$inserted > 0} {
+# Nets of the routing's last violations
+# Where the route stage let violations pass, the signal nets that its final report names lose their
+# wires and are routed again with the ECO's nets, along their global routes. Supply nets keep theirs.
+set rerouted {}
+if {$eco_reroute_violations} {
+  set report $build/reports/6_route_drc.rpt
+  if {![file exists $report]} {
+    utl::error FLW 25 "eco: $report is missing, so the nets of the routing's violations are unknown"
+  }
+  set input [open $report]
+  foreach line [split [read $input] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [split [string trim $sources]] {
+      if {![string match net:* $source]} {
+        continue
+      }
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        utl::error FLW 26 "eco: no net $name, named in $report"
+      }
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      lappend rerouted [$net getName]
+    }
+  }
+  close $input
+  set rerouted [lsort -unique $rerouted]
+  puts "eco: [llength $rerouted] nets of the routing's violations are routed again"
+  lappend touched {*}$rerouted
+}
+
+# Placement and routing, only where cells were inserted or nets are routed again
+if {$inserted > 0 || [llength $rerouted] > 0} {
   # Placement
   # Only the new cells move: every other instance is locked while they are legalized.
   foreach inst [$block getInsts] {
@@ -86,7 +125,8 @@ if {$inserted > 0} {
   check_placement -verbose
 
   # Routing
-  # The nets that gained a delay cell lose their wires and are routed again with the new nets.
+  # The nets that gained a delay cell lose their wires and are routed again with the new nets, as do
+  # the nets of the routing's violations.
   global_route -start_incremental
   foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
@@ -105,7 +145,7 @@ if {$inserted > 0} {
     utl::warn FLW 24 "ECO routing left $violations violations, see $build/reports/6_eco_drc.rpt; the stage goes on as this level's settings allow"
   }
 } else {
-  puts "eco: no delay cells, the routed database is kept as it is"
+  puts "eco: no delay cells and no nets to route again, the routed database is kept as it is"
 }
 global_connect
 write_db $build/6_eco.odb
