@@ -5,7 +5,7 @@
 set eco_end_iter 8
 set eco_violations_fatal 0
 
-# The signal nets that the routing's last violations name are routed again here: in R08 the
-# router's last iterations held 42 violations, most of them between a lane clock and a register's
-# pin, or among six nets at one spot, which its own repair did not clear.
+# The signal nets that the routing's last violations name are routed again here. In R08 the
+# router's iterations 5 and 6 held 42 violations (lane clocks against registers' pins, and six
+# nets at one spot) and its 7th cleared them, so this acts only on a run that ends unclean.
 set eco_reroute_violations 1
