@@ -104,8 +104,7 @@ $(BUILD_DIR)/%/6_route.odb: $(BUILD_DIR)/%/6_route.inputs
 	$(call run_stage,$(OPENROAD) flow/route.tcl,6_route)
 
 # 6b Timing ECO
-# The top fixes the hold misses that repair leaves on its routed database, and finishes from the
-# ECO's database. The tile finishes from its routing.
+# Delay cells for the hold misses that repair leaves on a routed database (make eco-LEVEL).
 $(BUILD_DIR)/%/6_eco.inputs: $(BUILD_DIR)/%/6_route.odb FORCE
 	$(call record_inputs,$(call openroad_files,$*) flow/eco.tcl $(wildcard flow/$*/eco*.tcl) $<)
 
@@ -115,7 +114,12 @@ $(BUILD_DIR)/%/6_eco.odb: $(BUILD_DIR)/%/6_eco.inputs
 $(foreach level,$(LEVELS),$(eval eco-$(level): $(BUILD_DIR)/$(level)/6_eco.odb))
 
 # 7 Finishing
-finish_source = $(if $(filter sauger_fpu,$(1)),6_eco,6_route)
+# The top finishes from its routing. Its ECO stage is run on demand: the router's first three
+# iterations after an ECO still visit the whole top (in R08 the ECO's first iteration ran at the
+# full route's pace and had met 2,778 violations at 30%), which costs about an hour there.
+# TOP_FINISH_SOURCE=6_eco finishes from the ECO's database.
+TOP_FINISH_SOURCE ?= 6_route
+finish_source = $(if $(filter sauger_fpu,$(1)),$(TOP_FINISH_SOURCE),6_route)
 
 .SECONDEXPANSION:
 $(BUILD_DIR)/%/7_finish.inputs: $(BUILD_DIR)/%/$$(call finish_source,$$*).odb FORCE
