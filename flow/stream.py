@@ -1,10 +1,19 @@
 # GDS from the finished DEF and the kit's cell layouts (klayout -zz -r, variables by -rd)
+import os
+
 import pya
 
 technology = pya.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lef_files.split(",")
+# KLayout takes a relative LEF path from the DEF's folder, and a macro whose LEF it did not find
+# becomes an empty dummy, so that a mirrored instance lands one macro height off (run R08: the
+# north tile row of the top sat over the spine). Every path is made absolute and must exist.
+lefs = [os.path.abspath(path) for path in lef_files.split(",")]
+missing = [path for path in lefs if not os.path.isfile(path)]
+if missing:
+    raise SystemExit(f"stream: LEF files not found: {' '.join(missing)}")
+options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
