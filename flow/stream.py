@@ -1,7 +1,16 @@
 # GDS from the finished DEF and the kit's cell layouts (klayout -zz -r, variables by -rd)
 import os
+import sys
 
 import pya
+
+
+def fail(message):
+    # KLayout ends a script that raises SystemExit with status 0 and prints nothing, so a fault is
+    # printed and the status set here.
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
 
 technology = pya.Technology()
 technology.load(tech_file)
@@ -12,7 +21,7 @@ options = technology.load_layout_options
 lefs = [os.path.abspath(path) for path in lef_files.split(",")]
 missing = [path for path in lefs if not os.path.isfile(path)]
 if missing:
-    raise SystemExit(f"stream: LEF files not found: {' '.join(missing)}")
+    fail(f"stream: LEF files not found: {' '.join(missing)}")
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 
@@ -36,7 +45,7 @@ black_boxes = set(filter(None, globals().get("empty_cells", "").split(",")))
 empty = [cell.name for cell in result.each_cell() if cell.is_empty() and cell.name not in black_boxes]
 orphans = [cell.name for cell in result.each_cell() if cell.name != design_name and cell.parent_cells() == 0]
 if empty or orphans:
-    raise SystemExit(f"stream: {len(empty)} cells without layout ({' '.join(empty[:5])}), {len(orphans)} orphan cells")
+    fail(f"stream: {len(empty)} cells without layout ({' '.join(empty[:5])}), {len(orphans)} orphan cells")
 # Without timestamps the same DEF always streams to the same file.
 save_options = pya.SaveLayoutOptions()
 save_options.gds2_write_timestamps = False
