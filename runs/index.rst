@@ -98,3 +98,23 @@ hard macros. Pictures are in this folder beside each record.
      - 23,872
      - 31,316 (clock tree)
      - n/a
+   * - R08
+     - tile, rebuilt
+     - sign-off (OPEN), same figures as R04b
+     - +13.0
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 25,261
+     - 3,184
+   * - R08
+     - top
+     - sign-off (FAIL), routed and finished
+     - -58.2
+     - -54,930 (flow)
+     - -17.3 (estimate)
+     - 0
+     - 0 (router)
+     - 31,546
+     - 4,250
