@@ -113,7 +113,9 @@ the tile an empty dummy and placed its mirror about a zero height. ``flow/stream
 every LEF path absolute, stops when one is missing, and ends with status 1 on a fault: KLayout
 had ended its own checks' ``SystemExit`` with status 0 and no message. Both checks were seen to
 fail (a missing LEF, the tile's layout left out). The tile's finish ran again for the changed
-script, and its views did not change.
+script, and its views did not change; ``signoff run signoff/sauger_tile.toml --only drc,lvs`` on
+its new GDS passed both (DRC on 36 of 66 windows, the same 9,415 markers of rules that stock
+blocks break as in R04b).
 
 Own checks on the finished top
 ------------------------------
@@ -174,7 +176,8 @@ the top's own cells, 668,231 um of wire, 145.5 mW at TT on the workload with the
 
 The misses were written into ``signoff/pending`` while the run went on, so the run read the list
 without them and counted them as failures. ``signoff run --only slack,electrical`` with the list
-in place is the check that the rows match their items.
+in place (its own ``--out``) then reported both checks open on those rows, with the same figures,
+and ``--only lvs,ir,clocks`` reported lvs and ir open in the same way.
 
 Open after this run
 -------------------
