@@ -177,7 +177,8 @@ the top's own cells, 668,231 um of wire, 145.5 mW at TT on the workload with the
 The misses were written into ``signoff/pending`` while the run went on, so the run read the list
 without them and counted them as failures. ``signoff run --only slack,electrical`` with the list
 in place (its own ``--out``) then reported both checks open on those rows, with the same figures,
-and ``--only lvs,ir,clocks`` reported lvs and ir open in the same way.
+and ``--only lvs,ir,clocks`` reported all three open in the same way. A whole run with the list in
+place would therefore end OPEN at the top only if nothing else moved; it was not repeated.
 
 Open after this run
 -------------------
