@@ -104,7 +104,7 @@ $(BUILD_DIR)/%/6_route.odb: $(BUILD_DIR)/%/6_route.inputs
 	$(call run_stage,$(OPENROAD) flow/route.tcl,6_route)
 
 # 6b Timing ECO
-# Delay cells for the hold misses that repair leaves on a routed database (make eco-LEVEL).
+# Delay cells for the hold misses and repair of the slews that the routing leaves (make eco-LEVEL).
 $(BUILD_DIR)/%/6_eco.inputs: $(BUILD_DIR)/%/6_route.odb FORCE
 	$(call record_inputs,$(call openroad_files,$*) flow/eco.tcl $(wildcard flow/$*/eco*.tcl) $<)
 
@@ -114,12 +114,10 @@ $(BUILD_DIR)/%/6_eco.odb: $(BUILD_DIR)/%/6_eco.inputs
 $(foreach level,$(LEVELS),$(eval eco-$(level): $(BUILD_DIR)/$(level)/6_eco.odb))
 
 # 7 Finishing
-# Both levels finish from their routing. The top's timing ECO (delay cells for hold, repair_design
-# for slews, on the routed parasitics) runs on demand, and TOP_FINISH_SOURCE=6_eco finishes from
-# it: in R10 it left its new nets unrouted (fixed since, not yet run again), and its router visits
-# the whole top in its first iterations (71 minutes on 8 threads).
-TOP_FINISH_SOURCE ?= 6_route
-finish_source = $(if $(filter sauger_fpu,$(1)),$(TOP_FINISH_SOURCE),6_route)
+# Both levels finish from their timing ECO, which keeps the routed database as it is when nothing
+# is left to mend. FINISH_SOURCE=6_route finishes straight from the routing.
+FINISH_SOURCE ?= 6_eco
+finish_source = $(FINISH_SOURCE)
 
 .SECONDEXPANSION:
 $(BUILD_DIR)/%/7_finish.inputs: $(BUILD_DIR)/%/$$(call finish_source,$$*).odb FORCE

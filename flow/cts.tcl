@@ -20,12 +20,12 @@ set_propagated_clock [all_clocks]
 hook cts_tree
 
 # Port budgets
-# The SDC is read again once the tree exists, so that port delays count from the registers'
-# mean clock arrival.
-set ::clock_tree_built 1
-read_constraints
+# The SDC is read again once the tree exists and its wires are estimated, so that port delays
+# count from the registers' mean clock arrival.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
 repair_clock_nets
 
 # Repair

@@ -6,10 +6,17 @@ if {[info exists ::env(FINISH_SOURCE)]} {
 }
 read_db $build/$source.odb
 set ::clock_tree_built 1
-# A level may read its routing's parasitics before the constraints, so that the port budgets'
-# reference register (at_mean_arrival, picked when the SDC is read) is the one nearest the mean on
-# the routes, as in sign-off (see flow/eco.tcl).
-hook finish_parasitics
+
+# Routed parasitics, then the constraints
+# The port budgets' reference register (at_mean_arrival) is picked when the SDC is read, so the
+# routes' parasitics come first, as in sign-off (see flow/eco.tcl).
+set spef $build/$source.spef
+if {![file exists $spef]} {
+  utl::error FLW 73 "finish: no parasitics $spef"
+}
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
 read_constraints
 
 # Threshold swap

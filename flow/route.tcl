@@ -1,9 +1,15 @@
 # Global routing with repair, antennas and detailed routing
 source flow/open.tcl
 read_db $build/5_cts.odb
+
+# Placement parasitics, then the constraints
+# The port budgets count from the register nearest the clock's mean arrival, picked when the SDC
+# is read (at_mean_arrival). Read with no parasitics it was 17 ps off the routed mean (R09), and
+# the hold repair below aimed at it.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
-set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
@@ -44,6 +50,23 @@ if {$incremental_repair} {
   global_route -congestion_report_file $build/reports/6_route_congestion_repair.rpt {*}$global_route_options
 }
 check_placement -verbose
+
+# Drivers on the final routes
+# A level without incremental repair routes the repaired netlist afresh, and the new routes can
+# take other paths than those that repair_design saw: R09 ended with seven slews over the limit.
+# So repair_design looks once more at the new routes, and any change is legalized and routed again.
+if {!$incremental_repair} {
+  estimate_parasitics -global_routing
+  set block [ord::get_db_block]
+  set masters [lmap inst [$block getInsts] {list [$inst getName] [[$inst getMaster] getName]}]
+  repair_design {*}$repair_design_options
+  if {[lmap inst [$block getInsts] {list [$inst getName] [[$inst getMaster] getName]}] ne $masters} {
+    puts "route: repair_design changed drivers on the final routes, routing again"
+    detailed_placement
+    global_route -congestion_report_file $build/reports/6_route_congestion_final.rpt {*}$global_route_options
+    check_placement -verbose
+  }
+}
 global_connect
 
 # Antennas

@@ -20,17 +20,16 @@ foreach line [split [read $input] \n] {
 close $input
 close $output
 set sdc_file $views_sdc
-if {[scan $source %d] >= 5} {
-  set ::clock_tree_built 1
-}
-read_constraints
-
 if {[file exists $build/$source.spef]} {
   read_spef $build/$source.spef
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
+if {[scan $source %d] >= 5} {
+  set ::clock_tree_built 1
+}
+read_constraints
 write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
   $build/${design_name}_$corner.lib
 

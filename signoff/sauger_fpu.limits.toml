@@ -75,3 +75,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_results_per_cycle"
 min = 4.0                      # four pipes, one result each per cycle, sustained
+
+[[goal]]
+figure = "die_area_um2"
+max = 62270.7                  # four tile columns, 3.888 um channels, 40.5 um spine: 425.520 x 146.340 um

@@ -23,3 +23,7 @@ ir_drop_pct = 1.0              # the tile's share of the 3% per rail
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+[[goal]]
+figure = "die_area_um2"
+max = 5197.1                   # outline at 62% starting utilization: 102.384 x 50.760 um

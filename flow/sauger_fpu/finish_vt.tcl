@@ -1,4 +1,4 @@
-# Threshold swap before fill (flow/vt_swap.tcl), on the parasitics that finish_parasitics.tcl read
+# Threshold swap before fill (flow/vt_swap.tcl), on the routed parasitics that flow/finish.tcl reads
 # The route stage's extraction had read the worst setup about 25 ps below sign-off's (R08: -83.1
 # against -58.2 ps), with the port budgets' reference register picked before the parasitics, so
 # paths are taken to +25 ps. A swap may not take a hold path at the fast corner below zero. The
