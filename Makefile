@@ -145,13 +145,13 @@ $(BUILD_DIR)/%/views.inputs: $(BUILD_DIR)/%/$(VIEW_SOURCE).odb FORCE
 # Views, floorplan and scan check, and cleaning by level
 define level_targets
 $(BUILD_DIR)/$(1)/$(1).lef $(foreach corner,slow fast typical,$(BUILD_DIR)/$(1)/$(1)_$(corner).lib $(BUILD_DIR)/$(1)/$(1)_$(corner).insertion) &: $(BUILD_DIR)/$(1)/views.inputs
-	@echo "== views $(1) from $(VIEW_SOURCE)"
-	LEVEL=$(1) BUILD=$(BUILD_DIR)/$(1) CORNERS=slow VIEW_SOURCE=$(VIEW_SOURCE) \
-	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/$(1)/logs/views_slow.log
-	LEVEL=$(1) BUILD=$(BUILD_DIR)/$(1) CORNERS=fast VIEW_SOURCE=$(VIEW_SOURCE) \
-	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/$(1)/logs/views_fast.log
-	LEVEL=$(1) BUILD=$(BUILD_DIR)/$(1) CORNERS=typical VIEW_SOURCE=$(VIEW_SOURCE) \
-	  $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/$(1)/logs/views_typical.log
+	@echo "== views $(1) from $(VIEW_SOURCE), one session a corner, side by side"
+	pids=; for corner in slow fast typical; do \
+	  LEVEL=$(1) BUILD=$(BUILD_DIR)/$(1) CORNERS=$$$$corner VIEW_SOURCE=$(VIEW_SOURCE) \
+	    $(OPENROAD) flow/views.tcl > $(BUILD_DIR)/$(1)/logs/views_$$$$corner.log 2>&1 & pids="$$$$pids $$$$!"; \
+	done; \
+	status=0; for pid in $$$$pids; do wait $$$$pid || status=1; done; \
+	tail -n 3 $(BUILD_DIR)/$(1)/logs/views_*.log; exit $$$$status
 
 views-$(1): $(BUILD_DIR)/$(1)/$(1).lef
 

@@ -21,11 +21,13 @@ hook cts_tree
 
 # Port budgets
 # The SDC is read again once the tree exists and its wires are estimated, so that port delays
-# count from the registers' mean clock arrival.
-set_wire_rc -clock -layer M5
+# count from the registers' mean clock arrival. Reading it also sets the kit's wire resistance
+# again (setRC.tcl), so the clock's M5 estimate follows it.
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 repair_clock_nets
 
 # Repair

@@ -172,9 +172,51 @@ if {$inserted > 0 || [llength $rerouted] > 0 || [llength $repaired] > 0} {
   }
   check_placement -verbose
 
+  # Neighbours of the new and moved cells
+  # A cell legalized against a routed neighbour can take the access point of the neighbour's pin,
+  # and the detailed router then stops with DRT-1231 on a net that was never touched (R11's tile:
+  # three delay cells, res_add_data[55]_reg/D). So the nets of every cell within 1 um of a new or
+  # moved cell are routed again too, clock leaves included.
+  set reach [expr {round(1.0 * $dbu)}]
+  set bucket [expr {round(10.0 * $dbu)}]
+  set buckets [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bucket}]} {$x <= [$box xMax] / $bucket} {incr x} {
+      for {set y [expr {[$box yMin] / $bucket}]} {$y <= [$box yMax] / $bucket} {incr y} {
+        dict lappend buckets $x,$y $inst
+      }
+    }
+  }
+  set neighbour_nets 0
+  foreach inst [$block getInsts] {
+    if {![string match eco_hold_* [$inst getName]] && ![dict exists $moving [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set x [expr {$x0 / $bucket}]} {$x <= $x1 / $bucket} {incr x} {
+      for {set y [expr {$y0 / $bucket}]} {$y <= $y1 / $bucket} {incr y} {
+        if {![dict exists $buckets $x,$y]} continue
+        foreach other [dict get $buckets $x,$y] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            lappend touched [$net getName]
+            incr neighbour_nets
+          }
+        }
+      }
+    }
+  }
+  puts "eco: $neighbour_nets pins of neighbouring cells, their nets routed again"
+
   # Routing
   # The nets that gained a delay cell or a repaired cell lose their wires and are routed again with
-  # the new nets, as do the nets of the routing's violations.
+  # the new nets, as do the nets of the routing's violations and of the neighbours.
   foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {

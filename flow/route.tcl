@@ -6,10 +6,12 @@ read_db $build/5_cts.odb
 # The port budgets count from the register nearest the clock's mean arrival, picked when the SDC
 # is read (at_mean_arrival). Read with no parasitics it was 17 ps off the routed mean (R09), and
 # the hold repair below aimed at it.
+source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
+set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25

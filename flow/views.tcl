@@ -8,21 +8,25 @@ read_db $build/$source.odb
 # Constraints without the input drivers
 # write_timing_model would count the driving cell into every arc of the model, and the level above
 # brings its own drivers, so the views are written from a copy of the SDC without
-# set_driving_cell. From the clock tree on, port delays count from the mean clock arrival.
+# set_driving_cell. The input delays are left out too, because the model sets them aside and the
+# input checks below are timed from a plain zero delay. From the clock tree on, port delays count
+# from the mean clock arrival.
 set views_sdc $build/views_$corner.sdc
 set input [open $sdc_file]
 set output [open $views_sdc w]
 foreach line [split [read $input] \n] {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_input_delay)\M} $line]} {
     puts $output $line
   }
 }
 close $input
 close $output
 set sdc_file $views_sdc
+
 if {[file exists $build/$source.spef]} {
   read_spef $build/$source.spef
 } else {
+  source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
@@ -30,15 +34,111 @@ if {[scan $source %d] >= 5} {
   set ::clock_tree_built 1
 }
 read_constraints
-write_timing_model -library_name ${design_name}_$corner -cell_name $design_name \
-  $build/${design_name}_$corner.lib
+
+# Clock edge at the pin
+# The level above delivers its clock taps with this transition, which the model's clock latency
+# and the insertion figure must see.
+set clock_transition [dict get {slow 23.5 fast 15 typical 18} $corner]
+set clock [lindex [all_clocks] 0]
+set_input_transition $clock_transition [get_ports [lmap pin [get_property $clock sources] {get_full_name $pin}]]
+
+set model $build/${design_name}_$corner.lib
+write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $model
 
 # Clock insertion
 # The level above balances its tree to the registers' mean clock arrival at each corner. Before
 # the clock tree it is 0.
 set insertion [open $build/${design_name}_$corner.insertion w]
-puts $insertion [format %.1f [mean_clock_arrival [lindex [all_clocks] 0]]]
+puts $insertion [format %.1f [mean_clock_arrival $clock]]
 close $insertion
+
+# Input checks
+# write_timing_model sets the derates aside and gives each input one setup and one hold value, for
+# an ideal edge at the pin. The level above applies no derate to check arcs and drives the pins
+# through long wires, so each input is timed again here with the derates on, at several input
+# transitions, and its checks become tables of the pin's transition.
+set transitions {0 60 120 180 240 320}
+set period [get_property $clock period]
+set_clock_uncertainty 0 $clock
+set clock_ports [lmap pin [get_property $clock sources] {get_full_name $pin}]
+set data_inputs [lmap port [all_inputs] {
+  if {[get_full_name $port] in $clock_ports} continue
+  set port
+}]
+set_input_delay 0 -clock $clock $data_inputs
+set margins [dict create]
+foreach transition $transitions {
+  set_input_transition $transition $data_inputs
+  foreach port $data_inputs {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      set worst [dict create]
+      foreach end [find_timing_paths -${edge}_from $port -path_delay min_max -group_path_count 1] {
+        set role [$end check_role]
+        set slack [get_property $end slack]
+        set check [expr {[regexp {setup|recovery} $role] ? "setup" : "hold"}]
+        dict incr roles $role
+        if {[string match output* $role]} continue
+        if {![dict exists $worst $check] || $slack < [dict get $worst $check]} {
+          dict set worst $check $slack
+        }
+      }
+      if {[dict exists $worst setup]} {
+        dict lappend margins $name,setup,$edge [expr {$period - [dict get $worst setup]}]
+      }
+      if {[dict exists $worst hold]} {
+        dict lappend margins $name,hold,$edge [expr {-[dict get $worst hold]}]
+      }
+    }
+  }
+}
+puts "views: check roles timed: $roles"
+
+# Rewrite the scalar checks as tables
+set input [open $model]
+set lines [split [read $input] \n]
+close $input
+set output [open $model w]
+set pin ""
+set check ""
+unset -nocomplain untimed
+foreach line $lines {
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  if {[regexp {timing_type : (\w+);} $line -> type]} {
+    set check [lindex [regexp -inline {^(setup|hold)_rising$} $type] 1]
+  }
+  if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{} $line -> indent edge]} {
+    set key $pin,$check,$edge
+    if {$check eq ""} {
+      puts $output $line
+      continue
+    }
+    if {![dict exists $margins $key] || [llength [dict get $margins $key]] != [llength $transitions]} {
+      lappend untimed $key
+    } else {
+      puts $output "${indent}${edge}_constraint(input_transition) \{"
+      puts $output "${indent}  index_1(\"[join $transitions {, }]\");"
+      puts $output "${indent}  values(\"[join [lmap value [dict get $margins $key] {format %.3f $value}] {, }]\");"
+      set skip 1
+      continue
+    }
+  }
+  if {[info exists skip] && $skip} {
+    unset skip
+    continue
+  }
+  puts $output $line
+  if {[regexp {^\s*library_features} $line]} {
+    puts $output "\n  lu_table_template(input_transition) \{"
+    puts $output "    variable_1 : constrained_pin_transition;"
+    puts $output "    index_1(\"[join $transitions {, }]\");"
+    puts $output "  \}"
+  }
+}
+close $output
+if {[info exists untimed]} {
+  utl::error FLW 74 "views: no derated check for [llength $untimed] model arcs, first [lindex $untimed 0]"
+}
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/$design_name.lef

@@ -458,7 +458,7 @@ proc delay_branch {loads name} {
 }
 
 set slow [lindex $corners 0]
-# Port registers
+# Port and boundary registers
 # Sign-off holds every register on a port's path within 5% of the period (55.6 ps) of the mean
 # clock arrival of all the level's registers, the point that the port budgets count from, at each
 # corner. In run R08 the tree builder's ungated register tree sat behind five delay buffers of its
@@ -482,8 +482,22 @@ proc port_registers {} {
       lappend outputs $port
     }
   }
+  # Registers that launch into the tiles or capture from them count too: R09's opcode registers sat
+  # 41 ps after the mean below their control gate, and their paths into the tiles missed by 64 ps.
+  set tile_inputs {}
+  set tile_outputs {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == sauger_tile"]] {
+    set name [get_property $pin lib_pin_name]
+    if {$name eq "core_clk" || [string match scan_* $name] || $name eq "test_mode"} continue
+    if {[get_property $pin direction] eq "input"} {
+      lappend tile_inputs $pin
+    } elseif {[get_property $pin direction] eq "output"} {
+      lappend tile_outputs $pin
+    }
+  }
   set registers [dict create]
-  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat] \
+      [get_fanin -to $tile_inputs -startpoints_only -flat] [get_fanout -from $tile_outputs -endpoints_only -flat]] {
     set sta_inst [$pin instance]
     if {$sta_inst eq "NULL" || $sta_inst eq ""} continue
     set inst [sta::sta_to_db_inst $sta_inst]
