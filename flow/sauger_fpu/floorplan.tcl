@@ -62,8 +62,11 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # Load-data buffer macros
-# Macro c (u_ldb.u_ram_c) sits at the east end of column c, centred in the spine, with its west
-# pin edge facing the slice logic. Its 2 um halo is cut from the rows with the taps.
+# Macro c (u_ldb.u_ram_c) stands in the east half of column c, centred in the spine, with its west
+# pin edge facing the slice logic. Its static drop grows with its distance from the nearest bump of
+# each rail, so it goes 12.5 um east of the VSS bump over that half, midway to the next VDD bump,
+# or as far east as its 2 um halo allows. The halo is cut from the rows with the taps.
+source flow/sauger_fpu/straps.tcl
 set memories {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
@@ -79,12 +82,30 @@ set memory_width [microns [$memory_master getWidth]]
 set memory_height [microns [$memory_master getHeight]]
 # Its M4 pins are 0.096 um apart from 0.108 um up, so a y on the 0.048 um M4 pitch puts them on track.
 set memory_y [expr {round(($spine_bottom + ($spine_height - $memory_height) / 2) / 0.048) * 0.048}]
+set memory_centre_y [expr {$memory_y + $memory_height / 2}]
 foreach name $memories {
   if {![regexp {u_ram_(\d)} $name -> column] || $column > 3} {
     error "floorplan: no column index in $name"
   }
-  set east [expr {$margin_x + $column * $column_pitch + $tile_width - 2.0}]
-  set x [expr {floor(($east - $memory_width) / $grid) * $grid}]
+  set west [expr {$margin_x + $column * $column_pitch}]
+  set middle [expr {$west + $tile_width / 2}]
+  set east [expr {$west + $tile_width - 2.0}]
+  set bump_x {}
+  foreach site [bump_sites] {
+    lassign $site net x y
+    if {$net eq "VSS" && $x > $middle && $x < $east && abs($y - $memory_centre_y) < 25.0} {
+      set bump_x $x
+    }
+  }
+  if {$bump_x eq ""} {
+    error "floorplan: no VSS bump over the east half of column $column"
+  }
+  set x [expr {round(($bump_x + 12.5 - $memory_width / 2) / $grid) * $grid}]
+  set x [expr {min($x, floor(($east - $memory_width) / $grid) * $grid)}]
+  if {$x < $middle} {
+    error "floorplan: $name at x $x um is west of the middle of column $column"
+  }
   place_macro -macro_name $name -location [list $x $memory_y] -orientation R0 -exact
   [$block findInst $name] setPlacementStatus FIRM
+  puts [format "floorplan: %s at x %.3f um, VSS bump at %.2f um" $name $x $bump_x]
 }

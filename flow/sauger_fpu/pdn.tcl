@@ -33,9 +33,15 @@ define_pdn_grid -name tiles -macro -cells sauger_tile -voltage_domains CORE -hal
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # Load-data buffer macros
-# M5 straps cross the macros' M4 supply rails and reach the spine's M6 straps above them.
+# M5 straps cross the macros' M4 supply rails and reach the spine's M6 straps above them. Two M7
+# straps per rail over each macro take the current from M6 up to the M8 mesh. The spine's own M7
+# straps repeat every 10.6 um, so a macro may hold none of one rail's, and that rail's current
+# then runs along the thin M6 straps to one outside the macro (R09: VSS at all four macros).
 define_pdn_grid -name memories -macro -cells fakeregfile_64x64 -voltage_domains CORE \
   -halo {2 2 2 2} -grid_over_boundary
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -pitch 1.08 -spacing 0.42 -offset 0.5
+add_pdn_stripe -grid memories -layer M7 -width 0.544 -pitch 4.32 -spacing 1.616 -offset 0.8
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid memories -layers {M7 M8}

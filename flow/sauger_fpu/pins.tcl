@@ -139,7 +139,7 @@ place_edge_pins $south_centre M7 south [expr {$centre - $centre_half}] [expr {$c
 
 # Lane ports above and below their columns
 # Column c spans tile c. Its even lane's operands take the west half and its odd lane's the east
-# half. Below it, the load data follows the results, so that it ends under macro c.
+# half. Below it, the load data follows the results, towards macro c in the column's east half.
 for {set column 0} {$column < 4} {incr column} {
   set tile [[$block findInst u_tile_$column] getBBox]
   set west [expr {[$tile xMin] / double($dbu) + 0.5}]
