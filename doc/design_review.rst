@@ -144,3 +144,11 @@ their plusargs (``test=protocol`` and so on).
      - The acknowledge synchronizer keeps no reset, and the slave leaves reset waiting for the
        acknowledge to fall before it raises a request.
      - ``test=hclk_reset``, one-cycle reset in mid-read
+   * - 21
+     - Every operand select was qualified with the issue valid, which put one more gate level and the
+       valid's fan-out to all 256 selects of each operand on the spine's latest path (the top's
+       worst setup paths in R08 to R10).
+     - serious
+     - The selects decode the source field alone. The lane gates still load the operand register
+       only for an accepted, used operand, and the protocol checks keep the valid.
+     - The twelve bench runs; top placement and sign-off timing

@@ -197,8 +197,10 @@ Peak throughput is the same at either depth. The producer-to-consumer issue dist
      - one more than above
      - bypass stage 2 (depth 2 only)
 
-With no valid issue all selects of an operand are low, so the mux output is zero. This isolates
-the OPR inputs. Each OPR is split into eight 32-bit lane groups, each behind its own clock gate,
+The selects decode the operand's source field alone, whether or not an issue is accepted, so the
+issue valid stays off the spine's latest path (it would add a gate level to each of the 256 selects
+of an operand). Without an accepted issue the mux follows the source field and the OPR holds,
+because its lane gates stay closed. Each OPR is split into eight 32-bit lane groups, each behind its own clock gate,
 enabled by issue valid, pipe, operand use and lane (lane 0 only for a scalar). A ``late`` addend
 does not load its OPR.
 

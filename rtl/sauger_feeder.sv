@@ -1,6 +1,7 @@
 // Operand feeder: one-hot AND-OR source mux and the operand register in eight gated lane groups.
-// The selects are all low without an accepted issue, so the mux output is zero. The operand
-// register has no reset and ignores the gating policy, because its held value reaches the tile.
+// The selects follow the issue's source field whether or not an issue is accepted, and the lane
+// gates load the register only for an accepted operand. The operand register has no reset and
+// ignores the gating policy, because its held value reaches the tile.
 module sauger_feeder #(
   parameter int BYPASS_DEPTH = 1
 ) (

@@ -27,15 +27,17 @@ module sauger_issue_operand #(
   logic [3:0] used_bus2;
 
   // Source selects
-  // The selects leave out the operation's operand use, which would add a level to the latest
-  // path of the spine. An unused operand only toggles its mux, because its register stays closed.
-  assign select_rf = accepted & (source == 4'd0);
-  assign select_ldb = accepted & (source == 4'd1);
+  // The selects decode the source alone. Without an accepted issue the lane gates hold the operand
+  // register, so its mux may follow the source field, and the issue valid stays off the latest
+  // path of the spine, where it had added a level to every one of the 256 selects of an operand.
+  // The operation's operand use is left out for the same reason.
+  assign select_rf = source == 4'd0;
+  assign select_ldb = source == 4'd1;
 
   for (genvar bus = 0; bus < 4; bus++) begin : g_bus
-    assign select_bus1[bus] = accepted & (source == 4'(4 + bus));
+    assign select_bus1[bus] = source == 4'(4 + bus);
     if (BYPASS_DEPTH == 2) begin : g_stage2
-      assign select_bus2[bus] = accepted & (source == 4'(8 + bus));
+      assign select_bus2[bus] = source == 4'(8 + bus);
     end else begin : g_no_stage2
       assign select_bus2[bus] = 1'b0;
     end
@@ -57,9 +59,9 @@ module sauger_issue_operand #(
   assign lane_enable[7:1] = {7{load & ~scalar}};
 
   // Checks
-  assign used_bus1 = select_bus1 & {4{used}};
-  assign used_bus2 = select_bus2 & {4{used}};
+  assign used_bus1 = select_bus1 & {4{consume}};
+  assign used_bus2 = select_bus2 & {4{consume}};
   assign scalar_forward_error = ~scalar & (|(used_bus1 & bus_scalar_stage1) | |(used_bus2 & bus_scalar_stage2));
-  assign lane_error = select_ldb & used & (scalar ? ~ldb_lanes[0] : ~&ldb_lanes);
+  assign lane_error = select_ldb & consume & (scalar ? ~ldb_lanes[0] : ~&ldb_lanes);
 
 endmodule
