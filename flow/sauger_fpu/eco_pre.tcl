@@ -11,11 +11,12 @@ set eco_violations_fatal 1
 set eco_reroute_violations 1
 
 # Hold and slew on the routed parasitics
-# Sign-off of R09 read hold at -8.0 ps at FF (seven input-port paths from iss_ldb_entry into the
-# buffer's request registers) and -6.1 ps at TT, where the flow's extraction differs from
-# sign-off's by a few picoseconds, so endpoints under 10 ps at FF get delay cells. It read seven
-# pins over the 320 ps slew limit at SS (worst 359 ps at a placement buffer), which the route
-# stage's repair_design had not seen on the global routes; repair_design here works on the routed
-# parasitics and keeps slews and loads 5% inside their limits.
-set eco_hold_margin 10
+# Sign-off of R09 read hold at -8.0 ps at FF (input-port paths from iss_ldb_entry into the buffer's
+# request registers), which the route stage had aimed at a reference register 17 ps off the mean;
+# with the parasitics read first, the finish of R10b read -7.9 ps, within 2 ps of sign-off. So
+# endpoints under 3 ps at FF get delay cells, and a clean routing passes through untouched, since
+# the ECO's router revisits the whole top (71 minutes on 8 threads in R10a). R09 also left seven
+# pins over the 320 ps slew limit at SS, which repair_design fixes here on the routed parasitics,
+# keeping slews and loads 5% inside their limits.
+set eco_hold_margin 3
 set eco_repair_design_options {-slew_margin 5 -cap_margin 5}
