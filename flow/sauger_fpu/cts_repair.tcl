@@ -1,17 +1,17 @@
 # Useful skew for the late issue inputs
 # The issue ports arrive 555 ps after the registers' mean clock arrival, and the operand lanes at
 # the ends of the spine, where the selects' longest wires end, are clocked 20 to 30 ps before that
-# mean (R10b: fma1_a lane 0, -49.7 ps). Each lane gate whose registers are within 25 ps of a setup
-# miss from an issue port after repair gets delay buffers in front of it, one about 24 ps at SS, as
-# long as its registers stay within 40 ps after the mean, inside sign-off's port-skew limit of
-# 55.6 ps. The 25 ps cover what legalization and the routes' extraction take from these paths
-# (R11's trial: -13 ps in this hook, -28 ps after legalization; R08: 31 ps from the global routes
-# to the extraction). Their
+# mean (R10b: fma1_a lane 0, -49.7 ps). Each lane gate whose registers miss setup from an issue
+# port after repair gets delay buffers in front of it, one about 24 ps at SS, as long as its
+# registers stay within 40 ps after the mean, inside sign-off's port-skew limit of 55.6 ps. Only
+# the misses are taken, since every skewed register also moves the mean that all port budgets
+# count from: a trial that skewed the 68 lane gates within 25 ps of a miss moved it 12 ps
+# later, and the worst path of the other ports lost 25 ps. Their
 # paths into the tiles keep 100 ps and more (R10b), and their hold from the rf_ ports and the
 # bypass buses is repaired again below.
 set skew_limit 40.0
 set skew_step 24.0
-set skew_target 25.0
+set skew_target 3.0
 set slow [lindex $corners 0]
 estimate_parasitics -placement
 set mean [register_mean $slow]
