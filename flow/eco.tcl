@@ -23,6 +23,10 @@ foreach corner $corners {
   read_spef -corner $corner $build/6_route.spef
 }
 read_constraints
+# The SDC's set_load counts only once the parasitics are read again.
+foreach corner $corners {
+  read_spef -corner $corner $build/6_route.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 

@@ -18,6 +18,10 @@ foreach corner $corners {
   read_spef -corner $corner $spef
 }
 read_constraints
+# The SDC's set_load counts only once the parasitics are read again.
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
 
 # Threshold swap
 # A level may swap the cells of its slowest paths to their SLVT twins here, before fill, on the
