@@ -212,3 +212,6 @@ test:
 	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) scripts/run_tests.sh
 
 .PHONY: test
+
+# Release run and hand-off views (make signoff, make handoff)
+include flow/release.mk

@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
 # Gate-level activity of the bench's idle, scalar and workload runs on the laid-out netlists, and their power ratios
 # Usage: scripts/power_activity.sh [TOP_NETLIST TILE_NETLIST TILE_SPEF [TOP_SPEF]]   (output in $BUILD_DIR/power_layout)
+#   POWER_CORNER picks the Liberty corner (default slow, the specification's sign-off corner).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 if [ $# -eq 0 ]; then
-  set -- build/sauger_fpu/7_finish.v build/sauger_tile/7_finish.v build/sauger_tile/7_finish.spef \
-    build/sauger_fpu/7_finish.spef
+  finished=${BUILD_DIR:-build}
+  set -- "$finished/sauger_fpu/7_finish.v" "$finished/sauger_tile/7_finish.v" "$finished/sauger_tile/7_finish.spef" \
+    "$finished/sauger_fpu/7_finish.spef"
 fi
 if [ $# -lt 3 ] || [ $# -gt 4 ]; then
   echo "usage: $0 [TOP_NETLIST TILE_NETLIST TILE_SPEF [TOP_SPEF]]"
@@ -71,11 +73,13 @@ verilator_options=(--cc --exe --build --timing --trace-saif --trace-underscore -
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --top-module sauger_fpu_tb)
 
 # The gate-level build takes about half an hour, so it is redone only when its inputs change.
+# The record holds contents, not the build folder's path or the job count, so that a build
+# copied from another folder counts as up to date.
 {
   verilator --version
-  echo "${verilator_options[@]}"
-  sha256sum scripts/activity_main.cpp tb/sauger_fp_ref.sv tb/sauger_fpu_tb.sv "$build/top_sim.v" \
-    "$build/tile_sim.v" "${models[@]}" tests/models/fakeregfile_64x64.sv
+  echo "${verilator_options[@]}" | sed -E 's/ -j [0-9]+//'
+  sha256sum scripts/activity_main.cpp tb/sauger_fp_ref.sv tb/sauger_fpu_tb.sv "${models[@]}" tests/models/fakeregfile_64x64.sv
+  (cd "$build" && sha256sum top_sim.v tile_sim.v)
 } > "$build/inputs.new"
 simulator=$build/obj/activity_sim
 if [ -x "$simulator" ] && cmp -s "$build/inputs.new" "$build/inputs"; then
@@ -93,15 +97,18 @@ else
   echo "power_activity: gate-level build took $((SECONDS - start)) s"
 fi
 
-# Activity of the three runs
+# Activity of the three runs, at most THREADS at a time
 declare -A activity
 start=$SECONDS
 for test in idle scalar workload; do
   rm -f "$build/$test.saif" "$build/$test.bench.saif"
+  while [ "$(jobs -rp | wc -l)" -ge "$threads" ]; do
+    wait -n
+  done
   "$simulator" +test=$test +period_ns=1.111 +activity="$build/$test.saif" > "$build/$test.log" 2>&1 &
 done
 wait
-echo "power_activity: the three runs took $((SECONDS - start)) s side by side"
+echo "power_activity: the three runs took $((SECONDS - start)) s"
 
 # Verilator also writes the bench's package as an empty top scope, which OpenSTA's SAIF reader
 # rejects, so every top scope but the bench's is dropped.
@@ -113,16 +120,29 @@ for test in idle scalar workload; do
   rm "$build/$test.saif"
   grep -qE '\(TC [1-9]' "$build/$test.bench.saif" || fail "the $test run has no toggle in the design"
   activity[$test]=$build/$test.bench.saif
+
+  # Activity window
+  # The SAIF covers the whole run, from time 0 through reset, start-up, the bench's steady
+  # window and its closing register reads, so that window is printed beside it.
+  duration=$(awk '/^\(DURATION / {gsub(/\)/, "", $2); print $2; exit}' "$build/$test.bench.saif")
+  timescale=$(awk '/^\(TIMESCALE / {gsub(/\)/, "", $2); print $2; exit}' "$build/$test.bench.saif")
+  [ "$timescale" = 1ps ] && [ -n "$duration" ] || fail "the $test activity has no duration in ps"
+  steady_start=$(awk '$2 == "window_start_ns" {print $3}' "$build/$test.log")
+  steady_end=$(awk '$2 == "window_end_ns" {print $3}' "$build/$test.log")
+  [ -n "$steady_start" ] && [ -n "$steady_end" ] || fail "the $test run printed no window"
+  cycles=$(awk '$1 == "cycles" {print $2}' "$build/$test.log")
+  echo "WINDOW $test 0 to $(awk -v ps="$duration" 'BEGIN {printf "%.3f", ps / 1000}') ns ($cycles cycles), steady window $steady_start to $steady_end ns"
 done
 
 # Power
 start=$SECONDS
 PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7} LIB_DIR=${LIB_DIR:-${BUILD_DIR:-build}/asap7} \
+POWER_CORNER=${POWER_CORNER:-slow} \
 POWER_TOP_NETLIST=$build/top.v POWER_TILE_NETLIST=$build/tile.v POWER_TILE_SPEF=$build/tile.spef \
 POWER_TOP_SPEF=${top_spef:+$build/top.spef} \
 POWER_IDLE=${activity[idle]} POWER_SCALAR=${activity[scalar]} POWER_FULL=${activity[workload]} \
   sta -no_init -no_splash -threads "$threads" -exit scripts/power_ratios.tcl 2>&1 |
-  tee "$build/power.log" | grep -E "^(PARASITICS|ACTIVITY|POWER|ESTIMATE|TARGET|power_ratios|Error)"
+  tee "$build/power.log" | grep -E "^(CORNER|PARASITICS|ACTIVITY|POWER|ESTIMATE|TARGET|power_ratios|Error)"
 status=${PIPESTATUS[0]}
 echo "power_activity: power analysis took $((SECONDS - start)) s"
 exit "$status"

@@ -27,15 +27,21 @@ proc required_file {name} {
 }
 
 # Libraries
-# Power is taken at the slow corner, the one that timing signs off at.
+# Power is taken at the slow corner, the one that the specification signs off at, unless
+# POWER_CORNER names another.
 foreach name {PLATFORM_DIR LIB_DIR} {
   if {![info exists ::env($name)]} {
     give_up "$name is not set"
   }
 }
 source flow/platform.tcl
+set corner [setting POWER_CORNER slow]
+if {![dict exists $liberty $corner]} {
+  give_up "unknown corner $corner"
+}
+puts "CORNER $corner ([dict get $corner_tag $corner]) [llength [dict get $liberty $corner]] kit libraries"
 set macro_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
-foreach file [concat [dict get $liberty slow] [list $macro_liberty]] {
+foreach file [concat [dict get $liberty $corner] [list $macro_liberty]] {
   if {![file exists $file]} {
     give_up "missing Liberty $file"
   }
