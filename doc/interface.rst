@@ -34,7 +34,9 @@ Clocks, resets and test
      - Scan shift enable. Low in functional mode.
    * - ``test_mode``
      - in
-     - Holds every clock gate open. Low in functional mode.
+     - Holds every clock gate open. Low in functional mode. Raised in functional operation, it
+       leaves results unchanged, but the values that the buses and the stage-2 registers hold
+       between results are not defined until each bus carries a result again.
    * - ``scan_in[8:0]``
      - in
      - Scan chain inputs. Chains 0 to 7 are in the ``core_clk`` domain, chain 8 in ``hclk``.

@@ -222,6 +222,17 @@ OPR lane groups, result registers and stage-2 bypass registers keep their functi
 because their held values are visible or forwarded. ISO_EN off lets the operands into the
 multiplier tree in every cycle.
 
+With GATE_EN on, a stage register's clock gate opens only at the end of the cycle in which its
+stage holds a valid operation, lane by lane, so a scalar operation opens lane 0's gates alone. For
+an operation issued in cycle t, E1 and E2 open at t+1 and t+2 for latency 5 only, and so does each
+addend register when c comes from the OPR rather than ``late``. E3 and E4 open at t+3 and t+4 at
+latency 5, or at t+1 and t+2 at latency 3. A1 and A2 open at t+1 and t+2. The result registers
+open at t+5, or t+3 for latency 3, and in every cycle of a core reset. A pipe's issue-control
+registers open in the cycle of an accepted issue and during a core reset, and the buffer's
+request register in the cycle of an accepted read request. A core reset drops every operation in
+flight. With GATE_EN off, the E1 to E4, addend, A1 and A2 gates are open in every cycle, and for
+up to three core cycles after a POLICY change either setting can apply.
+
 Load-data buffer
 ----------------
 

@@ -40,7 +40,7 @@ for depth in 1 2; do
     status=1
     continue
   fi
-  grep -E "^(unknown|results|reset_x)" "$build/depth$depth.run.log"
+  grep -E "^(unknown|results|resets|reset_x)" "$build/depth$depth.run.log"
   if [ "$(cat "$build/depth$depth.status")" != 0 ] || ! grep -q "^reset_x PASS" "$build/depth$depth.run.log"; then
     status=1
   fi

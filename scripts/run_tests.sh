@@ -46,6 +46,9 @@ done
 # Four-state reset simulation of the top
 step "reset x check" env BUILD_DIR="$build" bash scripts/check_reset_x.sh
 
+# Top-level bench at bypass depth 2 with late releases in the synchronizers
+step "bench variants" env BUILD_DIR="$build" THREADS="$threads" bash tests/bench/run_variants.sh
+
 # Sign-off function checks at both levels
 step "signoff lock" signoff lock
 for level in sauger_tile sauger_fpu; do

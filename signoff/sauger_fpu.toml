@@ -111,3 +111,11 @@ scheme = "qualified"
 from = ["u_regs.snapshot[*]_reg"]
 to = ["u_regs.u_ahb.read_data[*]_reg"]
 reason = "the snapshot is held until the acknowledge, and the read data loads only after the synchronized acknowledge"
+
+# The bench again with probes bound to every clock-gate cell, which the main bench may not do.
+# It checks the predicted gate enables in these runs and the test_mode run.
+[[extra_bench]]
+top = "sauger_fpu_tb"
+files = ["tb/sauger_gate_probe.sv", "tb/sauger_gate_model.sv", "tb/sauger_fp_ref.sv", "tb/sauger_fpu_tb.sv"]
+defines = ["SAUGER_GATE_CHECK"]
+plusargs = ["+test=test_mode", "+test=policy", "+test=core_reset", "+test=hclk_reset", "+test=random +seed=1", "+test=random +seed=2", "+test=ldb", "+test=protocol", "+test=workload", "+test=scalar", "+test=directed", "+test=idle"]

@@ -94,3 +94,11 @@ reason = "the add lanes' UF and DZ bits and the FMA lanes' DZ bits are constant 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tests/models/fakeregfile_64x64.sv"]
+
+# The bench again with probes bound to every clock-gate cell, which the main bench may not do.
+# It checks the predicted gate enables in these runs and the test_mode run.
+[[extra_bench]]
+top = "sauger_fpu_tb"
+files = ["rtl/sauger_ahb_slave.sv", "rtl/sauger_feeder.sv", "rtl/sauger_fpu.sv", "rtl/sauger_issue_ctrl.sv", "rtl/sauger_issue_operand.sv", "rtl/sauger_ldb.sv", "rtl/sauger_ldb_ram.sv", "rtl/sauger_regs.sv", "rtl/sauger_regs_core.sv", "rtl/sauger_regs_counter.sv", "rtl/sauger_result_ctrl.sv", "rtl/sauger_result_pipe.sv", "rtl/sauger_sync.sv", "tb/sauger_gate_probe.sv", "tb/sauger_gate_model.sv", "tb/sauger_fp_ref.sv", "tb/sauger_fpu_tb.sv"]
+defines = ["SAUGER_GATE_CHECK"]
+plusargs = ["+test=test_mode", "+test=policy", "+test=core_reset", "+test=hclk_reset", "+test=random +seed=1", "+test=random +seed=2", "+test=ldb", "+test=protocol", "+test=workload", "+test=scalar", "+test=directed", "+test=idle"]

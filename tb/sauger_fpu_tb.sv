@@ -231,6 +231,38 @@ module sauger_fpu_tb;
     .ahb_hresp        (ahb_hresp)
   );
 
+  // The own script tests/bench/run_variants.sh builds the design at bypass depth 2 with this
+  // define; the signoff bench never sets it.
+`ifdef SAUGER_BYPASS_DEPTH
+  defparam dut.BYPASS_DEPTH = `SAUGER_BYPASS_DEPTH;
+`endif
+
+  // Gate-enable checker, built only with the gate probes (the signoff extra bench)
+  logic test_mode_run = 1'b0;
+  logic run_end = 1'b0;
+
+`ifdef SAUGER_GATE_CHECK
+  sauger_gate_model u_gate_model (
+    .core_clk      (core_clk),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .ld_ready      (ld_ready),
+    .iss_valid     (iss_valid),
+    .iss_op        (iss_op),
+    .iss_scalar    (iss_scalar),
+    .iss_src_c     ({iss_src[FMA1][OPERAND_C], iss_src[FMA0][OPERAND_C]}),
+    .iss_ldb_valid (iss_ldb_valid),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .test_run      (test_mode_run),
+    .run_end       (run_end)
+  );
+`endif
+
   // Failure report
   logic failed = 1'b0;
   int   cycle = 0;
@@ -429,12 +461,32 @@ module sauger_fpu_tb;
   int window_last;
   int window_results;
 
+  // With test_mode high the held bus values are not defined, so only results are compared, and
+  // random operands take a bus only in a cycle in which it carries a result.
+  logic results_only = 1'b0;
+  logic fresh_sources = 1'b0;
+
+  // After test_mode a stage-2 register keeps what it loaded last, which the open gates made the
+  // bus of the cycle before, until its bus carries a result again
+  logic [3:0][7:0] stage2_held = '0;
+
   // Named expectations, checked in their cycle
   int           expect_cycle [$];
   int           expect_pipe [$];
   logic [255:0] expect_data [$];
   logic [7:0]   expect_lanes [$];
   string        expect_name [$];
+
+  // With +release_jitter the synchronizer may take a release one cycle late, as the interface
+  // specification allows for a release close to the clock edge.
+  logic release_jitter = 1'b0;
+  logic model_was_ready = 1'b0;
+  int   late_releases = 0;
+  longint ready_rise_ps = 0;
+
+  always @(posedge ld_ready) begin
+    ready_rise_ps = now_ps();
+  end
 
   function automatic logic model_ready();
     return sync_stages[2];
@@ -471,6 +523,7 @@ module sauger_fpu_tb;
     bus_scalar = '0;
     bus_valid = '0;
     bus_data_prev = '0;
+    stage2_held = '0;
     bus_scalar_prev = '0;
     for (int pipe = 0; pipe < 4; pipe++) begin
       for (int slot = 0; slot < 8; slot++) begin
@@ -738,7 +791,16 @@ module sauger_fpu_tb;
 
     buffer_edge(ready);
 
-    bus_data_prev = bus_data;
+    for (int bus = 0; bus < 4; bus++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (stage2_held[bus][lane] && bus_valid[bus] && (lane == 0 || !bus_scalar[bus])) begin
+          stage2_held[bus][lane] = 1'b0;
+        end
+        if (!stage2_held[bus][lane]) begin
+          bus_data_prev[bus][32*lane +: 32] = bus_data[bus][32*lane +: 32];
+        end
+      end
+    end
     bus_scalar_prev = bus_scalar;
     bus_data = next_data;
     bus_flags = next_flags;
@@ -760,8 +822,14 @@ module sauger_fpu_tb;
   task automatic check_outputs();
     int pipe;
     if (sync_edges >= 3 && ld_ready !== model_ready()) begin
-      fail($sformatf("ld_ready expected %0b got %0b", model_ready(), ld_ready));
+      if (release_jitter && ld_ready === 1'b0 && model_ready() && !model_was_ready) begin
+        sync_stages[2] = 1'b0;
+        late_releases++;
+      end else begin
+        fail($sformatf("ld_ready expected %0b got %0b", model_ready(), ld_ready));
+      end
     end
+    model_was_ready = model_ready();
     if (!check_enable) begin
       return;
     end
@@ -769,6 +837,9 @@ module sauger_fpu_tb;
       if (res_valid[pipe] !== bus_valid[pipe]) begin
         fail($sformatf("pipe %0d valid expected %0b got %0b", pipe, bus_valid[pipe],
                        res_valid[pipe]));
+      end
+      if (results_only && !bus_valid[pipe]) begin
+        continue;
       end
       if (res_tag[pipe] !== bus_tag[pipe]) begin
         fail($sformatf("pipe %0d tag expected %0d got %0d", pipe, bus_tag[pipe], res_tag[pipe]));
@@ -778,6 +849,9 @@ module sauger_fpu_tb;
                        res_scalar[pipe]));
       end
       for (int lane = 0; lane < 8; lane++) begin
+        if (results_only && bus_scalar[pipe] && lane != 0) begin
+          continue;
+        end
         if (res_data[pipe][32*lane +: 32] !== bus_data[pipe][32*lane +: 32]) begin
           fail($sformatf("pipe %0d lane %0d data expected %08h got %08h (valid %0b tag %0d)",
                          pipe, lane, bus_data[pipe][32*lane +: 32], res_data[pipe][32*lane +: 32],
@@ -932,12 +1006,18 @@ module sauger_fpu_tb;
       return SRC_RF;
     end
     if (pick < 86) begin
+      if (fresh_sources && !bus_valid[bus]) begin
+        return SRC_RF;
+      end
       if (breaking || scalar || !bus_scalar[bus]) begin
         return SRC_STAGE1 + 4'(bus);
       end
       return SRC_RF;
     end
     if (pick < 93) begin
+      if (fresh_sources && bypass_depth == 2) begin
+        return SRC_RF;
+      end
       if (bypass_depth == 1 || breaking || scalar || !bus_scalar_prev[bus]) begin
         return SRC_STAGE2 + 4'(bus);
       end
@@ -1517,6 +1597,9 @@ module sauger_fpu_tb;
           operand_number = pipe * 3 + operand;
           source[operand] = (round < 8 || (round + operand_number) % 5 == 0)
                             ? SRC_RF : SRC_STAGE1 + 4'((round + operand_number) % 4);
+          if (bypass_depth == 2 && round >= 8 && (round + operand_number) % 3 == 1) begin
+            source[operand] = SRC_STAGE2 + 4'((round + 2 * operand_number) % 4);
+          end
         end
         issue(pipe, (pipe < ADD0) ? 3'(round % 4) : 3'(round % 2), 2'(round % 4), 1'b0,
               source[0], source[1], source[2], random_vector(MIX_NORMAL),
@@ -2493,6 +2576,12 @@ module sauger_fpu_tb;
     if (abandoned) begin
       fail($sformatf("%s: abandoned", name));
     end
+
+    // A late release moves the sampling edge's number down by one
+    if (release_jitter && ready_rise_ps > ready_rise + core_period_ps / 2) begin
+      edge_number = int'((sample_edge - hclk_rise_after(ready_rise_ps)) / HCLK_PERIOD_PS) + 1;
+      name = {name, $sformatf(", edge %0d after the late release", edge_number)};
+    end
     if (edge_number <= 1 && (!error || waits != 1)) begin
       fail($sformatf("%s: expected ERROR with no wait state, got error %0b after %0d", name,
                      error, waits));
@@ -2548,7 +2637,7 @@ module sauger_fpu_tb;
       step();
       lost++;
     end
-    if (lost != 3) begin
+    if (lost != 3 && !(release_jitter && lost == 4)) begin
       fail($sformatf("first accepting cycle %0d cycles after the release, expected 3", lost));
     end
     a = random_vector(MIX_NORMAL);
@@ -3083,6 +3172,47 @@ module sauger_fpu_tb;
     audit_registers("random errors");
   endtask
 
+  // Scan test enable held high in traffic
+
+  logic [3:0][255:0] last_open_data;
+
+  task automatic test_test_mode();
+    test_mode_run = 1'b1;
+    start_up();
+    traffic(70, 0, 25, 40, 45, 4'hF);
+    steps(60);
+    traffic_off();
+    steps(8);
+
+    test_mode = 1'b1;
+    results_only = 1'b1;
+    fresh_sources = 1'b1;
+    traffic(80, 0, 25, 40, 45, 4'hF);
+    steps(400);
+    traffic_off();
+    steps(8);
+    last_open_data = res_data;
+    step();
+    test_mode = 1'b0;
+
+    // The result registers hold whatever the open gates loaded last
+    steps(2);
+    bus_data = res_data;
+    bus_flags = res_flags;
+    bus_tag = res_tag;
+    bus_scalar = res_scalar;
+    bus_data_prev = last_open_data;
+    bus_scalar_prev = res_scalar;
+    stage2_held = '1;
+    results_only = 1'b0;
+    fresh_sources = 1'b0;
+    steps(2);
+    traffic(70, 0, 25, 40, 45, 4'hF);
+    steps(100);
+    traffic_off();
+    audit_registers("after test_mode");
+  endtask
+
   // Run selection
 
   initial begin : main
@@ -3094,6 +3224,7 @@ module sauger_fpu_tb;
     end else begin
       void'($urandom(1));
     end
+    release_jitter = $test$plusargs("release_jitter");
     if (!$value$plusargs("bypass_depth=%d", bypass_depth)) begin
       bypass_depth = 1;
     end
@@ -3117,9 +3248,15 @@ module sauger_fpu_tb;
       "hclk_reset": test_hclk_reset();
       "policy": test_policy();
       "protocol": test_protocol();
+      "test_mode": test_test_mode();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     expectations_done();
+    run_end = 1'b1;
+    #0.001;
+    if (release_jitter) begin
+      $display("late releases of ld_ready %0d", late_releases);
+    end
     $display("cycles %0d", cycle);
     if (!failed) begin
       $display("BENCH PASS");

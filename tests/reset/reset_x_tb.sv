@@ -1,4 +1,5 @@
-// Four-state check that no output of sauger_fpu is unknown after the power-up reset
+// Four-state check that no output of sauger_fpu is unknown after the power-up reset and after a
+// reset of each domain alone in mid-traffic
 
 module reset_x_tb;
 
@@ -315,6 +316,34 @@ module reset_x_tb;
     ahb_reads_done += !write && ahb_hresp === 1'b0;
   endtask
 
+  // Resets of one domain alone in mid-traffic. The core reset falls and rises at a random point
+  // of the cycle, as the port allows, while the traffic runs on; the hclk reset follows hclk edges.
+  localparam int CORE_RESET_CYCLE = CYCLES / 3;
+  localparam int HCLK_RESET_CYCLE = 2 * CYCLES / 3;
+
+  int core_resets_done = 0;
+  int hclk_resets_done = 0;
+
+  task automatic core_reset_pulse();
+    fork
+      begin
+        #($urandom_range(1100));
+        core_rst_n = 1'b0;
+        #(1111 * 6 + $urandom_range(1100));
+        core_rst_n = 1'b1;
+        core_resets_done++;
+      end
+    join_none
+  endtask
+
+  task automatic hclk_reset_pulse();
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (2) @(negedge hclk);
+    hresetn = 1'b1;
+    hclk_resets_done++;
+  endtask
+
   // Reset and run
   bit core_done = 1'b0;
 
@@ -337,6 +366,9 @@ module reset_x_tb;
         for (core_cycle = 0; core_cycle < CYCLES; core_cycle++) begin
           @(negedge core_clk);
           drive_core_cycle(core_cycle < CYCLES - 60);
+          if (core_cycle == CORE_RESET_CYCLE) begin
+            core_reset_pulse();
+          end
         end
         @(negedge core_clk);
         clear_issue();
@@ -354,6 +386,10 @@ module reset_x_tb;
         ahb_access(12'h000, 1'b1, 32'h0000_013F);
         ahb_access(12'h038, 1'b0, 32'h0);
         ahb_access(12'h100, 1'b0, 32'h0);
+      end
+      begin
+        wait (core_cycle >= HCLK_RESET_CYCLE);
+        hclk_reset_pulse();
       end
     join
 
@@ -374,7 +410,12 @@ module reset_x_tb;
     end
     $display("results per pipe %0d %0d %0d %0d, AHB reads with OKAY %0d", results_seen[0],
              results_seen[1], results_seen[2], results_seen[3], ahb_reads_done);
-    if (samples < CYCLES) begin
+    $display("resets in traffic: core %0d at cycle %0d, hclk %0d at cycle %0d", core_resets_done,
+             CORE_RESET_CYCLE, hclk_resets_done, HCLK_RESET_CYCLE);
+    if (core_resets_done != 1 || hclk_resets_done != 1) begin
+      $display("reset_x FAIL: a reset in traffic did not happen");
+      $fatal(1);
+    end else if (samples < CYCLES) begin
       $display("reset_x FAIL: only %0d samples", samples);
       $fatal(1);
     end else if (results_seen[0] == 0 || results_seen[1] == 0 || results_seen[2] == 0 ||
@@ -386,7 +427,7 @@ module reset_x_tb;
                BYPASS_DEPTH);
       $fatal(1);
     end else begin
-      $display("reset_x PASS: %0d outputs known in %0d samples over %0d core cycles (BYPASS_DEPTH %0d)",
+      $display("reset_x PASS: %0d outputs known in %0d samples over %0d core cycles, through both resets in traffic (BYPASS_DEPTH %0d)",
                Outputs, samples, CYCLES, BYPASS_DEPTH);
       $finish;
     end

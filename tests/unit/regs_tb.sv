@@ -319,6 +319,23 @@ module regs_tb;
     repeat (2) @(posedge core_clk);
   endtask
 
+  task automatic preload_counters(input logic [31:0] value);
+    dut.u_core.gen_pipe[0].u_operations.value = value;
+    dut.u_core.gen_pipe[0].u_lanes.value = value;
+    dut.u_core.gen_pipe[1].u_operations.value = value;
+    dut.u_core.gen_pipe[1].u_lanes.value = value;
+    dut.u_core.gen_pipe[2].u_operations.value = value;
+    dut.u_core.gen_pipe[2].u_lanes.value = value;
+    dut.u_core.gen_pipe[3].u_operations.value = value;
+    dut.u_core.gen_pipe[3].u_lanes.value = value;
+    dut.u_core.u_writes.value = value;
+    dut.u_core.u_reads.value = value;
+    dut.u_core.u_errors.value = value;
+    for (int word = 4; word < 15; word++) begin
+      model_counter[word] = value;
+    end
+  endtask
+
   task automatic settle();
     traffic = 1'b0;
     repeat (6) @(posedge core_clk);
@@ -727,13 +744,30 @@ module regs_tb;
     read_all("counters with test_mode");
     test_mode = 1'b0;
 
+    // Counters across the wrap. A run cannot count 2^32 events, so each counter and the model are
+    // preloaded just below 0xFFFFFFFF between events, and the traffic carries them over.
+    settle();
+    preload_counters(32'hFFFF_FFFF);
+    burst_cycles = 1;
+    repeat (4) @(posedge core_clk);
+    settle();
+    read_expect("FMA0_OPS at 0xFFFFFFFF counts once more", 12'h010, 32'h0);
+    read_expect("FMA0_LANES at 0xFFFFFFFF adds 8", 12'h014, 32'h7);
+    read_expect("ADD1_OPS held at 0xFFFFFFFF", 12'h028, 32'hFFFF_FFFF);
+    for (int round = 0; round < 4; round++) begin
+      preload_counters(32'hFFFF_FFFF - 32'(round * 5));
+      traffic = 1'b1;
+      repeat (40) @(posedge core_clk);
+      settle();
+      read_all($sformatf("counters across the wrap, round %0d", round));
+    end
+
     // Block-wide checks
     check("AHB two-cycle ERROR rule", 32'(protocol_errors), 32'd0);
     check("snapshot stable when copied", 32'(unstable_copies), 32'd0);
     check("request rises after the core saw it drop", 32'(early_requests), 32'd0);
     $display("snapshot copies %0d, second-edge responses %0d OKAY %0d ERROR, late core resets %0d OKAY %0d ERROR, end at %0t ps",
              copies, either_okay, either_error, late_reset_okay, late_reset_error, $time);
-    $display("counter wrap at 0xFFFFFFFF is not simulated");
     $display("%0d passed, %0d failed", passed, failed);
     $finish(0);
   end
