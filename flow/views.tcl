@@ -62,63 +62,90 @@ close $insertion
 # write_timing_model sets the derates aside and gives each input one setup and one hold value, for
 # an ideal edge at the pin. The level above applies no derate to check arcs and drives the pins
 # through long wires, so each input is timed again here with the derates on, at several input
-# transitions, and its checks become tables of the pin's transition.
-set transitions {0 60 120 180 240 320}
-set period [get_property $clock period]
-set_clock_uncertainty 0 $clock
-set clock_ports [lmap pin [get_property $clock sources] {get_full_name $pin}]
-set data_inputs [lmap port [all_inputs] {
-  if {[get_full_name $port] in $clock_ports} continue
-  set port
-}]
-set_input_delay 0 -clock $clock $data_inputs
-set margins [dict create]
-foreach transition $transitions {
-  set_input_transition $transition $data_inputs
-  foreach port $data_inputs {
-    set name [get_full_name $port]
-    foreach edge {rise fall} {
-      set worst [dict create]
-      foreach end [find_timing_paths -${edge}_from $port -path_delay min_max -group_path_count 1] {
-        set role [$end check_role]
-        set slack [get_property $end slack]
-        set check [expr {[regexp {setup|recovery} $role] ? "setup" : "hold"}]
-        dict incr roles $role
-        if {[string match output* $role]} continue
-        if {![dict exists $worst $check] || $slack < [dict get $worst $check]} {
-          dict set worst $check $slack
-        }
-      }
-      if {[dict exists $worst setup]} {
-        dict lappend margins $name,setup,$edge [expr {$period - [dict get $worst setup]}]
-      }
-      if {[dict exists $worst hold]} {
-        dict lappend margins $name,hold,$edge [expr {-[dict get $worst hold]}]
-      }
-    }
-  }
-}
-puts "views: check roles timed: $roles"
-
-# Rewrite the scalar checks as tables
+# transitions, and its checks become tables of the pin's transition. Each check is timed against
+# the clock it names in the model, and an input with checks on two clocks is timed once for each.
+# Paths to the outputs are the level above's to time and are left out.
 set input [open $model]
 set lines [split [read $input] \n]
 close $input
+set source_clocks [dict create]
+foreach defined_clock [all_clocks] {
+  foreach pin [get_property $defined_clock sources] {
+    dict set source_clocks [get_full_name $pin] [get_name $defined_clock]
+  }
+}
+set input_ports [dict create]
+foreach port [all_inputs] {
+  dict set input_ports [get_full_name $port] $port
+}
+set checked [dict create]
+foreach line $lines {
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  regexp {related_pin : "([^"]+)";} $line -> related
+  if {[regexp {timing_type : (setup|hold)_rising;} $line]} {
+    dict set checked $pin [dict get $source_clocks $related] 1
+  }
+}
+
+set transitions {0 60 120 180 240 320}
+set_clock_uncertainty 0 [all_clocks]
+set_false_path -to [all_outputs]
+set passes 0
+dict for {name clocks} $checked {
+  set passes [expr {max($passes, [dict size $clocks])}]
+}
+set margins [dict create]
+for {set pass 0} {$pass < $passes} {incr pass} {
+  set ports {}
+  dict for {name clocks} $checked {
+    set input_clock [lindex [dict keys $clocks] $pass]
+    if {$input_clock ne ""} {
+      set port [dict get $input_ports $name]
+      set_input_delay 0 -clock [get_clocks $input_clock] $port
+      lappend ports [list $name $port $input_clock [get_property [get_clocks $input_clock] period]]
+    }
+  }
+  puts "views: pass [expr {$pass + 1}] times [llength $ports] inputs"
+
+  # Worst slacks at each pin edge, one timing update per transition
+  foreach transition $transitions {
+    set_input_transition $transition [lmap entry $ports {lindex $entry 1}]
+    foreach entry $ports {
+      lassign $entry name port input_clock period
+      foreach edge {rise fall} {
+        set setup [get_property $port slack_max_$edge]
+        set hold [get_property $port slack_min_$edge]
+        if {$setup ne "INF"} {
+          dict lappend margins $name,$input_clock,setup,$edge [expr {$period - $setup}]
+        }
+        if {$hold ne "INF"} {
+          dict lappend margins $name,$input_clock,hold,$edge [expr {-$hold}]
+        }
+      }
+    }
+  }
+  foreach entry $ports {
+    unset_input_delay -clock [get_clocks [lindex $entry 2]] [lindex $entry 1]
+  }
+}
+
+# Rewrite the scalar checks as tables
 set output [open $model w]
 set pin ""
 set check ""
 unset -nocomplain untimed
 foreach line $lines {
   regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  regexp {related_pin : "([^"]+)";} $line -> related
   if {[regexp {timing_type : (\w+);} $line -> type]} {
     set check [lindex [regexp -inline {^(setup|hold)_rising$} $type] 1]
   }
   if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{} $line -> indent edge]} {
-    set key $pin,$check,$edge
     if {$check eq ""} {
       puts $output $line
       continue
     }
+    set key $pin,[dict get $source_clocks $related],$check,$edge
     if {![dict exists $margins $key] || [llength [dict get $margins $key]] != [llength $transitions]} {
       lappend untimed $key
     } else {
