@@ -9,9 +9,10 @@ set eco_delay_cell BUFx2_ASAP7_75t_R
 set eco_end_iter 64
 set eco_violations_fatal 1
 set eco_reroute_violations 0
-# repair_design on the routed parasitics, for slews and loads that the global routes hid; empty
-# leaves it out
+# repair_design on the routed parasitics, for slews and loads that the global routes hid, and
+# repair_timing for setup; empty leaves them out
 set eco_repair_design_options ""
+set eco_repair_timing_options ""
 hook eco_pre
 
 # Parasitics of the routed database, then the constraints
@@ -47,14 +48,17 @@ foreach inst [$block getInsts] {
 set repaired {}
 if {$eco_repair_design_options ne ""} {
   repair_design {*}$eco_repair_design_options
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-      lappend repaired $inst
-    }
+}
+if {$eco_repair_timing_options ne ""} {
+  repair_timing -setup {*}$eco_repair_timing_options
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend repaired $inst
   }
 }
-puts "eco: repair_design added or resized [llength $repaired] cells"
+puts "eco: repair added or resized [llength $repaired] cells"
 
 # Hold misses
 # Each endpoint below the margin at the hold corner gets a chain of delay cells in front of its pin,

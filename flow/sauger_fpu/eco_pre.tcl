@@ -20,3 +20,10 @@ set eco_reroute_violations 1
 # keeping slews and loads 5% inside their limits.
 set eco_hold_margin 3
 set eco_repair_design_options {-slew_margin 5 -cap_margin 5}
+
+# Setup on the routed parasitics
+# R11's routing read -130 ps at the ECO's start, on input paths from ld_entry whose decode net
+# (one BUFx24, 127 loads) took about 200 ps of wire to its far loads once routed, which the route
+# stage's repair on the global routes had left. Setup is repaired here as at the route stage.
+set eco_repair_timing_options {-repair_tns 30}
+
