@@ -22,7 +22,7 @@ if [ -z "$rtl" ] || [[ $rtl != *rtl/sauger_sync.sv* ]]; then
   echo "run_variants FAIL: no RTL list with rtl/sauger_sync.sv in design.json"
   exit 1
 fi
-rtl=${rtl//rtl\/sauger_sync.sv/tests\/models\/sauger_sync_jitter.sv}
+rtl=${rtl//rtl\/sauger_sync.sv/tests\/bench\/sauger_sync_jitter.sv}
 
 rm -f "$build/obj/bench"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
