@@ -36,7 +36,7 @@ if {[scan $source %d] >= 5} {
 read_constraints
 
 # The SDC's set_load comes after the SPEF, and OpenSTA times a load set after the parasitics
-# wrongly until they are read again (the tile's clock-to-output arcs read 34 ps slow).
+# wrongly until they are read again (the tile's clock-to-output arcs read 27 ps slow).
 if {[file exists $build/$source.spef]} {
   read_spef $build/$source.spef
 }

@@ -23,7 +23,9 @@ set eco_repair_design_options {-slew_margin 5 -cap_margin 5}
 
 # Setup on the routed parasitics
 # R11's routing read -130 ps at the ECO's start, on input paths from ld_entry whose decode net
-# (one BUFx24, 127 loads) took about 200 ps of wire to its far loads once routed, which the route
-# stage's repair on the global routes had left. Setup is repaired here as at the route stage.
-set eco_repair_timing_options {-repair_tns 30}
-
+# (one BUFx24, 127 loads) took about 200 ps of wire to its far loads once routed; repair_design
+# here took it to -59 ps with one buffer. repair_timing then reached -24 ps by resizing 416 cells
+# and cloning 9, but the detailed router stopped 45 minutes later with DRT-1231 (no access point)
+# on a scan pin, operand[2045]_reg/SI. So the ECO leaves setup to the finish's threshold swap,
+# which keeps every footprint.
+set eco_repair_timing_options ""
