@@ -10,6 +10,13 @@ routing with commit ``5ea360f``'s flow, the tile from R09) unless its row says o
 views were written by ``make handoff`` from the databases that the R10b sign-off judged. Figures
 that rest on the SRAM macro's typical-only view are estimates.
 
+Run R11 (``runs/r11_closure.rst``) changed what these figures rest on, and its figures are not yet
+carried into this page: the load-buffer macros moved west within their columns (between a VSS
+and a VDD bump) with two M7 straps per rail over each, the tile's Liberty views now give setup
+and hold as tables of the input transition with the derates included, the operand selects no
+longer wait for the issue valid, and the top's layout is new. The pin map, the budgets and the
+reset sequences did not change.
+
 Hand-off views
 --------------
 

@@ -416,3 +416,41 @@ The tile's port budgets follow: operand and control inputs arrive 200 ps after t
 the tile presents its results within 350 ps of its clock, which leaves the top about 200 ps to
 carry them to the south pins. Port minimum delays are zero, so the macro inputs fed from ports and
 the OPRs need hold delay at the fast corner.
+
+Power
+-----
+
+Power is judged on the standard cells alone, at the slow corner (SS, 0.63 V, 100 C), from the
+testbench's idle, scalar and workload runs on the routed netlists of both levels with their
+extracted parasitics. Idle power must be at most 15% of full-load power, and scalar power (lane 0
+of both FMA pipes at full rate) at most 30%. The memories' power is given beside the figures and
+not counted. Each run's activity covers the whole run, from time 0 through reset and start-up to
+the bench's closing register reads, and the bench's steady window lies inside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 20 14 22
+
+   * - Run
+     - Activity window (steady window)
+     - Standard cells
+     - Of full load
+     - Memories, not counted
+   * - idle
+     - 0 to 1,969.1 ns, 1,771 cycles (35.4 to 1,701.9 ns)
+     - 6.76 mW
+     - 7.14%
+     - 19.9 mW
+   * - scalar
+     - 0 to 1,956.9 ns, 1,760 cycles (19.9 to 1,686.4 ns)
+     - 15.30 mW
+     - 16.17%
+     - 19.9 mW
+   * - workload
+     - 0 to 2,069.1 ns, 1,861 cycles (22.1 to 1,797.5 ns)
+     - 94.63 mW
+     - 100%
+     - 19.9 mW
+
+The figures are those of runs R11 (tile) and R11a (top), from ``scripts/power_activity.sh``.
+They are estimates, because the memories have a typical view only.

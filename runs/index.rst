@@ -158,3 +158,23 @@ hard macros. Pictures are in this folder beside each record.
      - 0
      - 30,876
      - 4,234
+   * - R11
+     - tile, closure pass (views with derated input tables)
+     - sign-off (PASS), recorded
+     - +14.9
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 25,271
+     - 3,184
+   * - R11a
+     - top, closure pass, finished from its routing
+     - sign-off (TOPVERDICT)
+     - -95.3
+     - -2,713 (flow)
+     - -1.5
+     - 0
+     - 0
+     - 30,920
+     - TOPAREA
