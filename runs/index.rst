@@ -170,11 +170,11 @@ hard macros. Pictures are in this folder beside each record.
      - 3,184
    * - R11a
      - top, closure pass, finished from its routing
-     - sign-off (TOPVERDICT)
+     - sign-off (FAIL on a new port-skew miss; open: setup, hold, slews)
      - -95.3
      - -2,713 (flow)
      - -1.5
      - 0
      - 0
      - 30,920
-     - TOPAREA
+     - 4,158

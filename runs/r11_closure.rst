@@ -137,7 +137,19 @@ By class at the finish's extraction (R11a): issue ports -28.9 ps on 140 endpoint
 223), ``ld_`` ports -96.9 ps on 21, ``rf_`` ports met, paths into the tiles met, hold -3.2 ps at FF
 on 6 endpoints (``rf_`` inputs into skewed lanes).
 
-R11A_SIGNOFF
+``signoff run signoff/sauger_fpu.toml -j 4 --record`` on R11a, with the pending rows written for
+R11a's setup, FF hold and slews before the run (the rows for TT hold and the VSS drop taken out,
+since both now pass), 69 minutes beside the ECO try R11b and the CI run: **SIGNOFF FAIL**, 26
+checks passed (DRC, LVS, routing, parasitics, IR drop with VDD 1.34% and VSS 1.44%, mutants with
+control 20 of 20, coverage, gate-level simulation, equivalence, crossings, levels and goals among
+them). ``slack`` and ``electrical`` are open on their rows: setup -95.3 ps (``ld_entry[0]`` to
+``error_events[3]_reg``, 144 endpoints), hold -1.5 ps at FF on one endpoint (``rf_fma1_c[177]``
+into ``operand[1457]_reg``), and 54 slews, worst 453 ps at ``clone12926/A``. ``clocks`` failed on
+a miss that no row named: port skew of 89.7 ps at SS (61.5 ps at TT) on 17 of 3,257 port
+registers, result-pipe registers of the ungated tree such as
+``u_result.g_fma[1].u_pipe.g_stage[1].stage_valid_reg`` at 383.9 ps against the mean of
+473.6 ps. Its row was added after the run. The mutants check notes that at a release, where only
+the main bench counts, the top's control mutants stand at 75%.
 
 Flat timing (``scripts/flat_timing.sh``, run directly on R11a): setup inside the tiles +17.1 ps,
 across the boundary -1.7 ps (R10b -64.4 ps), in the top -98.0 ps; hold +6.7, +11.4 and +0.7 ps;

@@ -31,8 +31,8 @@ review of the plan is `doc/design_review.rst`, and the notes for the core's inte
 | Channels between tiles | at most 10 um | 3.888 um | `scripts/check_floorplan_top.tcl` |
 | Sustained throughput | 4.0 results per cycle | 4.0 (`FIGURE results_per_cycle`) | sign-off bench, workload run |
 | Latency | FMA 5, add 3, accumulation spacing 2 | checked cycle-exactly by the bench | sign-off bench |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 100% (97.9% by the main bench alone) | sign-off coverage, R11 |
-| Mutants | bars of the limits | tile 29 of 30, control 20 of 20; top 29 of 30, control 20 of 20 (with the clock-gate enable checker in an extra bench) | sign-off mutants, R11 |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 100% (97.9% of branches by the main bench alone) | sign-off coverage, R11 and R11a |
+| Mutants | bars of the limits | tile 29 of 30, control 20 of 20; top 29 of 30, control 20 of 20 (with the clock-gate enable checker in an extra bench; at a release, main bench alone, control 60% at the tile and 75% at the top) | sign-off mutants, R11 and R11a |
 | Flops behind clock gates | at least 92% | 98.96% (17,350 of 17,533) | R11a, `scripts/check_targets.py` on the routed netlists |
 | SLVT share | at most 35% | 2.70% over both levels (6,286 of 233,088); top alone 19.1% after the threshold swap, tile 0.19% | R11a, `scripts/check_targets.py` |
 | Idle power | at most 15% of full load | 7.14% (estimate): 6.76 of 94.63 mW at SS | `scripts/power_activity.sh` on the routed tile (R11) and top (R11a) with their SPEF |
