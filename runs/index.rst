@@ -178,3 +178,13 @@ hard macros. Pictures are in this folder beside each record.
      - 0
      - 30,920
      - 4,158
+   * - R12p
+     - top, placement trial: fanout cap of 64 at placement (``runs/r12_probes.rst``)
+     - placement
+     - -0.6
+     - -0.6
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -57,6 +57,14 @@ routed slew (453 ps) the route stage's repair did not see, and left 1 hold endpo
 and 54 slews over the limit on that net. Each figure above names the run that made it, and each
 run record names its commit.
 
+Since R11a (`runs/r12_probes.rst`): the decode net's miss comes from 3.7 kohm of routed wire from
+its BUFx24 to the farthest of 127 loads, which the kit's blended wire resistance hides until
+extraction; the place stage now caps fanout at 64, which splits it at placement (trial R12p,
+placement WNS -0.6 ps), but no top has been routed with it. The port-skew registers are clocked a
+buffer level above the other leaves of the ungated tree, and a balance by leaf at the clock tree
+found nothing early there, so that miss stays open for a balance on the routed clock. The tile's
+views were written again from the committed flow; the next top run starts from synthesis.
+
 ## Open items
 
 - `signoff/pending` lists what the sign-off command finds unmet at the top, with figures (R11a):
