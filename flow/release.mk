@@ -15,21 +15,34 @@ define release_step
 
 endef
 
-# Build and sign-off steps of one level
+# Steps side by side
+# release_quiet is one step as shell text, with its output to its log only. release_beside runs
+# shell text of such steps in the background while a step runs in the foreground, on the console
+# and to its log; the recipe line ends when both have ended. A failing step stops none of them.
+release_quiet = start=$$SECONDS; { $(2); } > $(RELEASE_DIR)/$(1).log 2>&1; \
+  echo "$$? $$((SECONDS - start))" > $(RELEASE_DIR)/$(1).status
+
+define release_beside
+	@echo "== release $(strip $(2)), beside: $(strip $(3))"
+	@( $(1) ) & \
+	start=$$SECONDS; { $(4); } 2>&1 | tee $(RELEASE_DIR)/$(strip $(2)).log; \
+	  echo "$${PIPESTATUS[0]} $$((SECONDS - start))" > $(RELEASE_DIR)/$(strip $(2)).status; wait
+
+endef
+
+# Build of one level
 # The builds run from make, so a level is rebuilt only where its stage inputs changed (from a
 # clean checkout, everything), and every level below the top also writes its views. The checks
 # call their scripts directly, so that a level whose build failed is not built again by a check's
 # prerequisites.
-define release_level
-$(call release_step,build_$(1),$(MAKE) --no-print-directory finish-$(1) $(addprefix views-,$(filter-out $(lastword $(LEVELS)),$(1))) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS))
-$(call release_step,signoff_$(1),$(call release_signoff,$(1)))
-endef
+release_build = $(MAKE) --no-print-directory finish-$(1) \
+  $(addprefix views-,$(filter-out $(lastword $(LEVELS)),$(1))) BUILD_DIR=$(BUILD_DIR) THREADS=$(2)
 
 # Sign-off reads the paths in signoff/LEVEL.toml, which name build/, so it runs only when
 # BUILD_DIR is that folder. The top's check of its levels reads the tile's report from
 # build/signoff/sauger_tile, where the tile's run is written.
 release_signoff = if [ "$$(realpath -m build)" = "$$(realpath -m $(BUILD_DIR))" ]; then \
-  signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(1); \
+  signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(1); \
   else echo "release: signoff/$(1).toml reads build/ and BUILD_DIR is $(BUILD_DIR)"; false; fi
 
 # Key figures for the summary
@@ -64,18 +77,29 @@ define release_summary
 endef
 
 # make signoff: a whole release run from the current checkout
-# Expect hours: the tile takes about 45 minutes to build on 8 threads, the top about 100 minutes
-# from placement to its finish and about 70 for its timing ECO on 14 threads, and each sign-off
-# run 20 to 30 minutes.
+# The tile is built first on all threads. Its sign-off then runs on RELEASE_SIDE_THREADS beside
+# the top's build, and the project's own checks run on them beside the top's sign-off, so the
+# foreground steps have THREADS minus RELEASE_SIDE_THREADS. Each build's thread count is fixed
+# by these two settings, so a run repeats. Expect about five hours on 15 threads: the tile takes
+# about 45 minutes to build, the top about 100 minutes from synthesis to its routing and about
+# 70 for its timing ECO, and each sign-off run 30 to 70 minutes.
+RELEASE_SIDE_THREADS ?= 4
+RELEASE_MAIN_THREADS = $(shell echo $$(( $(THREADS) - $(RELEASE_SIDE_THREADS) )))
+RELEASE_OWN_CHECKS = scan reset_x flat_timing targets power
+
 signoff:
 	@rm -rf $(RELEASE_DIR)
 	@mkdir -p $(RELEASE_DIR)
-	$(foreach level,$(LEVELS),$(call release_level,$(level)))
-	$(call release_step,scan,BUILD_DIR=$(BUILD_DIR) scripts/check_scan.sh sauger_fpu $(BUILD_DIR)/sauger_fpu/7_finish.v $(BUILD_DIR)/sauger_tile/7_finish.v)
-	$(call release_step,reset_x,BUILD_DIR=$(BUILD_DIR) scripts/check_reset_x.sh)
-	$(call release_step,flat_timing,BUILD_DIR=$(BUILD_DIR) scripts/flat_timing.sh)
-	$(call release_step,targets,python3 scripts/check_targets.py $(BUILD_DIR)/sauger_fpu/7_finish.v --macro sauger_tile=$(BUILD_DIR)/sauger_tile/7_finish.v)
-	$(call release_step,power,BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) scripts/power_activity.sh)
+	@[ $(RELEASE_MAIN_THREADS) -ge 1 ] || { echo "release: THREADS must exceed RELEASE_SIDE_THREADS"; false; }
+	$(call release_step,build_sauger_tile,$(call release_build,sauger_tile,$(THREADS)))
+	$(call release_beside,$(call release_quiet,signoff_sauger_tile,$(call release_signoff,sauger_tile,$(RELEASE_SIDE_THREADS))),\
+	  build_sauger_fpu,signoff_sauger_tile,$(call release_build,sauger_fpu,$(RELEASE_MAIN_THREADS)))
+	$(call release_beside,$(call release_quiet,scan,BUILD_DIR=$(BUILD_DIR) scripts/check_scan.sh sauger_fpu $(BUILD_DIR)/sauger_fpu/7_finish.v $(BUILD_DIR)/sauger_tile/7_finish.v); \
+	  $(call release_quiet,reset_x,BUILD_DIR=$(BUILD_DIR) scripts/check_reset_x.sh); \
+	  $(call release_quiet,flat_timing,BUILD_DIR=$(BUILD_DIR) THREADS=$(RELEASE_SIDE_THREADS) scripts/flat_timing.sh); \
+	  $(call release_quiet,targets,python3 scripts/check_targets.py $(BUILD_DIR)/sauger_fpu/7_finish.v --macro sauger_tile=$(BUILD_DIR)/sauger_tile/7_finish.v); \
+	  $(call release_quiet,power,BUILD_DIR=$(BUILD_DIR) THREADS=$(RELEASE_SIDE_THREADS) scripts/power_activity.sh),\
+	  signoff_sauger_fpu,$(RELEASE_OWN_CHECKS),$(call release_signoff,sauger_fpu,$(RELEASE_MAIN_THREADS)))
 	$(release_summary)
 
 # make handoff: views of every level from the databases that its sign-off run judged
