@@ -63,3 +63,25 @@ if {$skew_cells > 0} {
   report_worst_slack -max
   report_worst_slack -min
 }
+
+# Early port registers of the ungated tree, on the legalized tree
+# The port-register balance of the tree hook saw no early group of the ungated tree, nor did the
+# same move before legalization here (18 registers 54 ps early at most), but once the stage's
+# repair and hold buffers were legalized (9.4 um average displacement), the same parasitics put
+# 18 port registers below two upper buffers of that tree 52 to 80 ps before the mean (R13's
+# 5_cts.odb; R11a's sign-off read 90 ps). So the legalization runs here first and the move is
+# made on the legalized tree; the stage's own legalization then places the new buffers. Their
+# registers' hold is left to the route stage's repair, as for every other cell that legalization
+# moves.
+detailed_placement
+set early_cells 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  lassign [delay_early_leaves $slow $balance_window] moved earliest
+  puts [format "cts: ungated port registers round %d: earliest group %.1f ps before the mean, %d groups moved" \
+    $round $earliest $moved]
+  if {!$moved} break
+  incr early_cells $moved
+  detailed_placement
+}

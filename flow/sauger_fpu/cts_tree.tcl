@@ -574,10 +574,53 @@ proc head_input {head} {
   return $term
 }
 
+# The ungated tree's early leaves
+# The tree builder hangs some registers straight on an upper buffer of the ungated tree, a level
+# above the leaves: R11a clocked 17 result-pipe and valid registers 90 ps before the mean, and
+# the end of this stage showed such registers 52 to 80 ps early on placement parasitics, while
+# the ungated tree as a whole sat within the window. The port registers of each driver of the
+# ungated tree whose group is early by more than the window move onto a delay buffer of their own
+# at their centre, below that driver. Returns the groups moved and the earliest group's offset.
+proc delay_early_leaves {corner window} {
+  global port_regs free_buffers
+  set mean [register_mean $corner]
+  set leaves [dict create]
+  foreach entry $port_regs {
+    lassign $entry inst clock_pin
+    set time [clock_arrival_ps $clock_pin $corner]
+    if {$time eq ""} continue
+    set drivers [clock_drivers $inst]
+    if {[group_head $drivers] ne "free"} continue
+    dict lappend leaves [[lindex $drivers 0] getName] [list $inst [expr {$time - $mean}]]
+  }
+  set moved 0
+  set worst 0.0
+  dict for {leaf members} $leaves {
+    set offset [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set worst [expr {max($worst, -$offset)}]
+    if {$offset >= -$window} continue
+    set pins [lmap member $members {[lindex $member 0] findITerm CLK}]
+    set source [[lindex $pins 0] getNet]
+    set net [make_net "clk_port_early_$free_buffers"]
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
+    }
+    lassign [centre_of $pins] x y
+    make_buffer "clk_port_early_${free_buffers}_buf" BUFx4_ASAP7_75t_L $x $y $source $net
+    puts [format "cts: %d port registers below %s, %+.1f ps from the mean, onto a delay buffer" \
+      [llength $pins] $leaf $offset]
+    incr free_buffers
+    incr moved
+  }
+  return [list $moved $worst]
+}
+
 set balance_window 20.0
 set skew_buffers 0
 set skew_bypassed 0
 set skew_raised 0
+set free_buffers 0
 set port_regs [port_registers]
 puts "cts: [llength $port_regs] port registers"
 for {set round 0} {$round < 8} {incr round} {
@@ -593,6 +636,8 @@ for {set round 0} {$round < 8} {incr round} {
   }
   set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
   set mean [register_mean $slow]
+  set worst 0.0
+  set moves 0
   set groups [dict create]
   set heads [dict create]
   dict for {inst time} $arrivals {
@@ -602,8 +647,9 @@ for {set round 0} {$round < 8} {incr round} {
     dict lappend groups $key [expr {$time - $mean}]
     dict set heads $key [list $head $drivers]
   }
-  set worst 0.0
-  set moves 0
+  lassign [delay_early_leaves $slow $balance_window] leaf_moves leaf_worst
+  incr moves $leaf_moves
+  set worst [expr {max($worst, $leaf_worst)}]
   dict for {key offsets} $groups {
     set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
     set worst [expr {max($worst, abs($offset))}]
@@ -661,7 +707,7 @@ for {set round 0} {$round < 8} {incr round} {
     $round $slow $mean $port_mean $worst $moves]
   if {!$moves} break
 }
-puts "cts: port registers: $skew_buffers delay buffers added, $skew_bypassed taken out, $skew_raised gates clocked a level higher"
+puts "cts: port registers: $skew_buffers delay buffers added, $skew_bypassed taken out, $skew_raised gates clocked a level higher, $free_buffers ungated leaf groups delayed"
 
 estimate_parasitics -placement
 set delays 0

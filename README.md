@@ -142,18 +142,18 @@ checkpoint that its views are written from (default `7_finish`). Both levels fin
 timing ECO (`FINISH_SOURCE=6_route` skips it). The ECO's router revisits the whole top even for
 a few cells (about 70 minutes on 12 threads in R11), so the top's ECO acts only on real misses.
 
-`make signoff` is the release run. It builds the tile and then the top to GDS, timing ECOs
-included, runs `signoff run signoff/LEVEL.toml -j THREADS --record` at each level with its report
-in `build/signoff/LEVEL`, and then the project's own checks: the scan shift simulation of all
-nine chains in the finished top, the four-state reset simulation, flat timing, the cell and
-gating targets and the power ratios. A step that fails does not stop the ones after it. The run
-ends with one line per level and check (PASS, OPEN or FAIL with its main figure), also kept in
-`build/release/summary.txt`, and make exits non-zero unless every line passes. From a clean
-checkout it takes about six hours: the tile about 45 minutes on 8 threads, the top about 100
-minutes to its routing and about 75 more for its timing ECO on 12 threads, each sign-off run 20
-to 40 minutes, and the own checks about 50 minutes (30 of them the gate-level build for power).
-These times come from the stages of R11, which were run one at a time; `make signoff` itself has
-not yet run from a clean checkout. The sign-off configurations name `build/`, so the target
+`make signoff` is the release run. It builds the tile to GDS and its views, then the top to GDS,
+timing ECOs included, runs `signoff run signoff/LEVEL.toml --record` at each level with its report
+in `build/signoff/LEVEL`, and runs the project's own checks: the scan shift simulation of all nine
+chains in the finished top, the four-state reset simulation, flat timing, the cell and gating
+targets and the power ratios. The tile's sign-off runs beside the top's build, and the own checks
+beside the top's sign-off, on `RELEASE_SIDE_THREADS` (default 4); the tile's build has all
+`THREADS` and the top's build and sign-off the rest, so each build's thread count is fixed by the
+two settings. A step that fails does not stop the ones after it. The run ends with one line per
+level and check (PASS, OPEN or FAIL with its main figure), also kept in
+`build/release/summary.txt`, and make exits non-zero unless every line passes. The stage times of
+R11, run one at a time, put a clean-checkout run on 14 threads at about five hours.
+The sign-off configurations name `build/`, so the target
 signs off only with the default `BUILD_DIR`.
 
 ## Testing
