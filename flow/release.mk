@@ -80,9 +80,9 @@ endef
 # The tile is built first on all threads. Its sign-off then runs on RELEASE_SIDE_THREADS beside
 # the top's build, and the project's own checks run on them beside the top's sign-off, so the
 # foreground steps have THREADS minus RELEASE_SIDE_THREADS. Each build's thread count is fixed
-# by these two settings, so a run repeats. Expect about five hours on 15 threads: the tile takes
-# about 45 minutes to build, the top about 100 minutes from synthesis to its routing and about
-# 70 for its timing ECO, and each sign-off run 30 to 70 minutes.
+# by these two settings, so a run repeats. R13, on 14 threads from a clean checkout, took 3 hours
+# 34 minutes: the tile 27 minutes to build, the top 151 (routing 79, ECO 54), the top's sign-off
+# 24 and the own checks 37 beside it.
 RELEASE_SIDE_THREADS ?= 4
 RELEASE_MAIN_THREADS = $(shell echo $$(( $(THREADS) - $(RELEASE_SIDE_THREADS) )))
 RELEASE_OWN_CHECKS = scan reset_x flat_timing targets power

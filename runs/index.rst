@@ -188,3 +188,33 @@ hard macros. Pictures are in this folder beside each record.
      - -
      - -
      - -
+   * - R13
+     - tile, release run (``make signoff`` at ``a5a778d``, ``runs/r13_release.rst``)
+     - sign-off (PASS), recorded; release bars FAIL (mutants, main bench alone)
+     - +14.9
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 25,271
+     - 3,184
+   * - R13
+     - top, release run (``make signoff`` at ``a5a778d``)
+     - sign-off (OPEN: setup, hold, slews, port skew), recorded
+     - -48.1
+     - -4,808
+     - -4.8
+     - 0
+     - 0
+     - 30,952
+     - 4,141
+   * - R13b
+     - top, clock-stage trial: early ungated port registers delayed after legalization (``afa394e``)
+     - clock tree
+     - -31.9 (placement parasitics)
+     - -5,612
+     - -15.2
+     - -
+     - -
+     - -
+     - -

@@ -8,7 +8,7 @@ five flags and subnormals in hardware. It is eight copies of one hardened lane t
 feeders, issue and result-bus control, a 64-entry load-data buffer on four SRAM macros and an
 AHB-Lite register block for the gating policy and activity counters.
 
-![The routed top (R11a): eight tiles (grey) in two rows around the feeder spine, memories (yellow), spine cells (blue), flops (red) and clock cells (green)](runs/r11_top_routed.png)
+![The routed top (R13, the release run): eight tiles (grey) in two rows around the feeder spine, memories (yellow), spine cells (blue), flops (red) and clock cells (green)](runs/r13_top_routed.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 review of the plan is `doc/design_review.rst`, and the notes for the core's integration team are
@@ -16,89 +16,86 @@ review of the plan is `doc/design_review.rst`, and the notes for the core's inte
 
 ## Targets
 
+Every figure below comes from run R13, the release run: `make signoff THREADS=14` in a clean
+clone of commit `a5a778d` (release 1.0), recorded in `runs/r13_release.rst`, unless the row names
+another run.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 1111 ps at SS, 5% OCV, 35 ps uncertainty; hold at FF | sign-off PASS: setup +14.9 ps, hold +6.7 ps (FF) | R11 |
-| Core clock, top | same | sign-off: setup -95.3 ps (144 endpoints, inputs from `ld_entry[0]` through one decode net at 453 ps of slew; the issue ports -28.9 ps at the flow's extraction), hold -1.5 ps at FF on 1 endpoint, met at TT; pending | R11a |
-| Port registers' clock | within 55.6 ps of the mean | tile within; top 89.7 ps at SS on 17 result-pipe registers (pending) | R11, R11a |
-| Tile and spine clock | within 30 ps at SS | tile registers 2.9 ps after the spine's at SS, mean arrivals on the routed parasitics | R11a, `make flat-timing` |
-| Placed cells | about 210,000 | 233,088 routed: 8 x 25,271 tile cells and 30,920 top cells | R11a, `scripts/check_targets.py` |
-| Tile cells | about 24,000 placed | 25,271 routed (24,106 at placement in R01) | R11 |
-| Top own cells | about 18,000 placed (limit 36,000) | 30,920 routed | R11a |
+| Core clock, tile | 1111 ps at SS, 5% OCV, 35 ps uncertainty; hold at FF | sign-off PASS: setup +14.9 ps, hold +6.7 ps (FF) | R13 |
+| Core clock, top | same | sign-off: setup -48.1 ps (391 endpoints, all from the issue ports), hold -4.8 ps at FF (14 endpoints), met at TT (+6.9 ps) and SS; pending | R13 |
+| Port registers' clock | within 55.6 ps of the mean | tile 27.1 ps; top 89.1 ps at SS on 18 registers of the ungated tree (pending; moved to 35.9 ps at placement by the clock-stage change after R13, trial R13b) | R13 |
+| Tile and spine clock | within 30 ps at SS | tile registers 6.8 ps after the spine's at SS (13.2 ps at FF), mean arrivals on the routed parasitics | R13, `make flat-timing` |
+| Placed cells | about 210,000 | 233,120 routed: 8 x 25,271 tile cells and 30,952 top cells | R13, `scripts/check_targets.py` |
+| Tile cells | about 24,000 placed | 25,271 routed (24,106 at placement in R01) | R13 |
+| Top own cells | about 18,000 placed (limit 36,000) | 30,952 routed | R13 |
 | Tile starting utilization | 62% | 61.95% | R01 |
-| Tile outline | 2:1, pins on one long edge; at most 5,197.1 um2 | 102.384 x 50.760 um (5,197.0 um2), all pins north on M5 | R01, sign-off goals R11 |
-| Top outline | about 3:1; at most 62,270.7 um2 | 425.520 x 146.340 um (62,270.6 um2, 2.91:1) | R05, sign-off goals R11a |
+| Tile outline | 2:1, pins on one long edge; at most 5,197.1 um2 | 102.384 x 50.760 um (5,197.0 um2), all pins north on M5 | R01, sign-off goals R13 |
+| Top outline | about 3:1; at most 62,270.7 um2 | 425.520 x 146.340 um (62,270.6 um2, 2.91:1) | R05, sign-off goals R13 |
 | Channels between tiles | at most 10 um | 3.888 um | `scripts/check_floorplan_top.tcl` |
-| Sustained throughput | 4.0 results per cycle | 4.0 (`FIGURE results_per_cycle`) | sign-off bench, workload run |
-| Latency | FMA 5, add 3, accumulation spacing 2 | checked cycle-exactly by the bench | sign-off bench |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 100% (97.9% of branches by the main bench alone) | sign-off coverage, R11 and R11a |
-| Mutants | bars of the limits | tile 29 of 30, control 20 of 20; top 29 of 30, control 20 of 20 (with the clock-gate enable checker in an extra bench; at a release, main bench alone, control 60% at the tile and 75% at the top) | sign-off mutants, R11 and R11a |
-| Flops behind clock gates | at least 92% | 98.96% (17,350 of 17,533) | R11a, `scripts/check_targets.py` on the routed netlists |
-| SLVT share | at most 35% | 2.70% over both levels (6,286 of 233,088); top alone 19.1% after the threshold swap, tile 0.19% | R11a, `scripts/check_targets.py` |
-| Idle power | at most 15% of full load | 7.14% (estimate): 6.76 of 94.63 mW at SS | `scripts/power_activity.sh` on the routed tile (R11) and top (R11a) with their SPEF |
-| Scalar power | at most 30% of full load | 16.17% (estimate): 15.30 of 94.63 mW at SS | same |
-| Static IR drop | 3% per rail (top 2%, tile 1%) | tile 0.26%; top VDD 1.34%, VSS 1.44% | R11, R11a |
-| Scan | full scan, chains by location | tile 1 chain of 1,714; top 9 chains, 17,533 flops; every chain shifts in simulation of the finished top | R11a, `scripts/check_scan.sh` |
+| Sustained throughput | 4.0 results per cycle | 4.0 (`FIGURE results_per_cycle`) | sign-off bench, R13 |
+| Latency | FMA 5, add 3, accumulation spacing 2 | checked cycle-exactly by the bench | sign-off bench, R13 |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 100% | sign-off coverage, R13 |
+| Mutants | bars of the limits | tile 29 of 30, control 20 of 20; top 29 of 30, control 20 of 20 (with the clock-gate enable checker in an extra bench; at a release, main bench alone, control 60% at the tile and 75% at the top) | sign-off mutants, R13 |
+| Flops behind clock gates | at least 92% | 98.96% (17,350 of 17,533) | R13, `scripts/check_targets.py` on the routed netlists |
+| SLVT share | at most 35% | 2.40% over both levels (5,584 of 233,120) | R13, `scripts/check_targets.py` |
+| Idle power | at most 15% of full load | 7.05% (estimate): 6.65 of 94.32 mW at SS | R13, `scripts/power_activity.sh` on the routed tile and top with their SPEF |
+| Scalar power | at most 30% of full load | 16.08% (estimate): 15.17 of 94.32 mW at SS | same |
+| Static IR drop | 3% per rail (top 2%, tile 1%) | tile VDD 0.26%, VSS 0.23%; top VDD 1.34%, VSS 1.44% | R13 |
+| Scan | full scan, chains by location | tile 1 chain of 1,714; top 9 chains, 17,533 flops; every chain shifts in simulation of the finished top | R13, `scripts/check_scan.sh` |
 
 Figures on placement parasitics are estimates, and so is any figure that rests on the SRAM
-macro's typical-only timing view. The power figures come from gate-level simulation of the bench's idle, scalar and workload runs on the routed netlists with their SPEF, at SS (0.63 V, 100 C), the specification's sign-off corner, over each whole run (0 to 1,969, 1,957 and 2,069 ns, reset and the closing register reads included, which makes the ratios conservative). The memories' 19.9 mW is given beside them and not counted; their view is typical only, so the ratios are estimates. R11 is the tile of commit `1164b12`'s flow and R11a
-the top of commit `8914f98`'s flow, finished from its routing (records `runs/r11_closure.rst`).
+macro's typical-only timing view. The power figures come from gate-level simulation of the bench's
+idle, scalar and workload runs on the routed netlists with their SPEF, at SS (0.63 V, 100 C), the
+specification's sign-off corner, over each whole run (0 to 1,969, 1,957 and 2,069 ns, reset and
+the closing register reads included, which makes the ratios conservative). The memories' 19.9 mW
+is given beside them and not counted; their view is typical only, so the ratios are estimates.
 
 ## Status
 
-The design is **not signed off**. The tile signs off: its R11 run ends **SIGNOFF PASS** with 27
-checks passed, the control mutants included. The top's R11a run ends **SIGNOFF FAIL**: besides
-the misses on the pending list it found a new one, port skew on 17 result-pipe registers (89.7 ps
-against 55.6 ps at SS, 61.5 ps at TT), which was added to the list after the run. Against R10b
-it closed the VSS drop at the macros (2.53% to 1.44%), the crossing into the tiles in flat timing
-(-64.4 to -1.7 ps), input hold at TT, and the issue ports' setup from -49.7 to -28.9 ps (at the
-flow's extraction); it opened a new setup miss of -95.3 ps on the `ld_entry[0]` decode net, whose
-routed slew (453 ps) the route stage's repair did not see, and left 1 hold endpoint at -1.5 ps
-and 54 slews over the limit on that net. Each figure above names the run that made it, and each
-run record names its commit.
+The design is **not signed off**. Release 1.0 is commit `a5a778d` (tag `v1.0`), whose
+clean-checkout `make signoff` (run R13, `runs/r13_release.rst`) gave the figures above:
 
-Since R11a (`runs/r12_probes.rst`): the decode net's miss comes from 3.7 kohm of routed wire from
-its BUFx24 to the farthest of 127 loads, which the kit's blended wire resistance hides until
-extraction; the place stage now caps fanout at 64, which splits it at placement (trial R12p,
-placement WNS -0.6 ps), but no top has been routed with it. The port-skew registers are clocked a
-buffer level above the other leaves of the ungated tree, and a balance by leaf at the clock tree
-found nothing early there, so that miss stays open for a balance on the routed clock. The tile's
-views were written again from the committed flow; the next top run starts from synthesis.
+- `sauger_tile`: **SIGNOFF PASS**, 26 checks passed (setup +14.9 ps at SS, hold +6.7 ps at FF).
+- `sauger_fpu`: **SIGNOFF OPEN**, 25 checks passed; every miss is on the pending list: setup
+  -48.1 ps at SS (391 endpoints from the issue ports), hold -4.8 ps at FF (14 endpoints from the
+  `rf_` ports), port skew 89.1 ps at SS (18 registers of the ungated tree), 2 slews over 320 ps.
+- Own checks: scan shift, four-state reset, targets and power ratios pass; flat timing fails in
+  the top (-54.6 ps at SS, the same issue-port paths); the crossings into the tiles pass (+2.3 ps
+  setup, +9.2 ps hold).
+- `signoff run --release` fails at the tile on the release's mutant bar (control mutants 65% by
+  the design's own bench alone, bar 70%); the top's run of the release bars is recorded in `runs/r13_release.rst` when it ends.
+- `make handoff` wrote and read back every view of both levels from R13's databases, the top's
+  typical Liberty aside (see Hand-off).
+
+Against R11a the release run removed the `ld_entry[0]` setup miss (-95.3 to -48.1 ps) and 52 of
+54 slews (the fanout cap at placement), and the verdict went from FAIL to OPEN. Since the release,
+commit `afa394e` changes the top's clock stage so that early port registers of the ungated tree
+are delayed after legalization (trial R13b: offsets -80.4 to -32.2 ps at placement); no routed top
+has it yet.
 
 ## Open items
 
-- `signoff/pending` lists what the sign-off command finds unmet at the top, with figures (R11a):
-  setup -95.3 ps (the `ld_entry[0]` decode net), hold -1.5 ps at FF on one operand register, 54
-  slews over 320 ps on that same net, and port skew on 17 result-pipe registers of the ungated
-  tree (89.7 ps at SS), which the tree's port-register balance moves only as a whole.
-- The `ld_entry[0]` decode net (one BUFx24 and clones, about 127 loads in the buffer control)
-  reaches 453 ps of slew on the routes. The route stage's second `repair_design` on the final
-  global routes found 18 slews there and not this one. In R11's first ECO try, `repair_design` on
-  the routed parasitics buffered it and took the worst setup from -130 to -59 ps, and
-  `repair_timing` then reached -24 ps, but the router stopped after 45 minutes with DRT-1231 on a
-  scan pin. The ECO now runs without `repair_timing` (R11b, see the record) and leaves setup to
-  the finish's threshold swap.
-- The issue ports read -28.9 ps at the flow's extraction (140 endpoints). Three attempts were
-  made on them (the select change in the RTL, useful skew on the lane gates that miss, and setup
-  repair in the ECO). What limits them is the derate on the reference register's clock path: the
-  input delay counts from a register with `-reference_pin`, and the timer gives no reconvergence
-  credit for the 21 ps of clock trunk that the reference and the capture registers share, so the
-  5% derates act on the whole of both paths (57.5 ps on R10b's worst path). With
+- `signoff/pending` lists what the sign-off command finds unmet at the top, with figures (R13):
+  setup, hold at FF, slews and port skew.
+- Setup on the issue ports (-48.1 ps at SS, -74.3 ps before the finish's threshold swap). On the
+  route stage's extraction the worst paths run through select nets of 33 to 63 loads whose routed
+  wire (up to 86 ps to one load) placement and global routing do not see on the kit's blended
+  wire resistance; the top's ECO does no setup repair, since `repair_timing` there left a scan pin
+  without access in R11 (DRT-1231). The derates on the reference register's and the capture lane's
+  clock paths (about 470 ps each at SS) cost about 47 ps on each such path; with
   `mean_clock_arrival`, which `signoff help timing` offers as the same budget given as a number,
   R10b's layout read -21.5 ps instead of -49.7 ps in an analysis run. It is not used, because it
   would change what the budget measures without a review of the plan.
-- The useful skew costs hold on the skewed lanes' `rf_` inputs (1 endpoint at -1.5 ps). The ECO's
-  rule keeps 5 ps of setup after a 30 ps delay cell, and that endpoint had 24 ps.
-- Flat timing (`make flat-timing`) fails by 1.7 ps across the tile boundary and by 98.0 ps in the
-  top (the same `ld_entry[0]` paths) at SS; hold passes everywhere (R11a).
-- The tile views of R11 were written with the SPEF read before the SDC, so their clock-to-output
-  arcs are about 27 ps slow (pessimistic for the top); the views step reads the SPEF again after
-  the SDC since commit `6eb326f`, and the views were not written again.
+- Hold at FF (-4.8 ps, 14 endpoints): the useful skew on the late lanes costs hold on their `rf_`
+  inputs, and the ECO gives a delay cell (30 ps at SS) only where setup keeps 5 ps after it; these
+  endpoints had 3 to 28 ps.
+- Port skew (89.1 ps): fixed in the flow after the release (`afa394e`), judged at placement only.
 - At a release only the main bench counts for the mutants, and there the tile's control mutants
-  stand at 12 of 20 (60%, bar 70%): the clock-gate enable checker binds to the gate cells, which
-  the main bench may not do, so it runs in an extra bench.
-- `make signoff` has not run from a clean checkout; release 1.0 is not tagged.
-- The top's own cell count (30,920 routed) is far above the plan's 18,000.
+  stand at 13 of 20 (65%, bar 70%): the clock-gate enable checker reaches into the design, which
+  the main bench may not do, so it runs in an extra bench, which counts for the normal sign-off
+  (20 of 20) but not at a release.
+- The top's own cell count (30,952 routed) is far above the plan's 18,000.
 - The design review lists the select change (row 21); the RTL changed after the freeze at
   `c06a996` only there.
 - Own checks (`scripts/`) and how each was seen to fail: `check_scan.sh` (a rewired SI, a tied
@@ -152,7 +149,9 @@ beside the top's sign-off, on `RELEASE_SIDE_THREADS` (default 4); the tile's bui
 two settings. A step that fails does not stop the ones after it. The run ends with one line per
 level and check (PASS, OPEN or FAIL with its main figure), also kept in
 `build/release/summary.txt`, and make exits non-zero unless every line passes. The stage times of
-R11, run one at a time, put a clean-checkout run on 14 threads at about five hours.
+R13, the first clean-checkout run, took 3 hours 34 minutes on 14 threads: the tile 27 minutes
+to build and 15 to sign off, the top 151 minutes to build (routing 79, ECO 54) and 24 to sign off,
+and the own checks 37 minutes beside the top's sign-off.
 The sign-off configurations name `build/`, so the target
 signs off only with the default `BUILD_DIR`.
 
