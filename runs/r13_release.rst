@@ -197,7 +197,19 @@ At a release only the design's own bench counts for the mutants; the clock-gate 
 which binds into the design, runs in an extra bench (the bench may not reach inside the design),
 and without it 7 control mutants on stage clock-gate enables survive.
 
-The top's run of the release bars had not ended when this record was first written.
+.. code-block:: text
+
+   FAIL  slack        33 of 36 items passed
+   FAIL  electrical   11 of 13 items passed
+   FAIL  clocks       14 of 16 items passed
+   PASS  mutants      2 of 2 items passed, 3846 s
+   FAIL  levels       0 of 1 items passed
+           fail sauger_tile: build/signoff_release/sauger_tile/report.json says FAIL
+   SIGNOFF FAIL sauger_fpu (not signed off): 25 passed; failed: slack, clocks, electrical, levels
+
+At a release the pending list does not excuse a miss, so the top's open setup, hold, slew and
+port-skew items fail, and its levels check fails on the tile's release verdict. The top's
+mutants pass at the release bars by its own bench alone.
 
 Not run
 -------

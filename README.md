@@ -51,7 +51,7 @@ specification's sign-off corner, over each whole run (0 to 1,969, 1,957 and 2,06
 the closing register reads included, which makes the ratios conservative). The memories' 19.9 mW
 is given beside them and not counted; their view is typical only, so the ratios are estimates.
 
-## Status
+## Status and release 1.0
 
 The design is **not signed off**. Release 1.0 is commit `a5a778d` (tag `v1.0`), whose
 clean-checkout `make signoff` (run R13, `runs/r13_release.rst`) gave the figures above:
@@ -64,7 +64,7 @@ clean-checkout `make signoff` (run R13, `runs/r13_release.rst`) gave the figures
   the top (-54.6 ps at SS, the same issue-port paths); the crossings into the tiles pass (+2.3 ps
   setup, +9.2 ps hold).
 - `signoff run --release` fails at the tile on the release's mutant bar (control mutants 65% by
-  the design's own bench alone, bar 70%); the top's run of the release bars is recorded in `runs/r13_release.rst` when it ends.
+  the design's own bench alone, bar 70%); at the top it fails on the open slack, clock and electrical items, which a release does not take from the pending list, and on its check of the tile's release verdict.
 - `make handoff` wrote and read back every view of both levels from R13's databases, the top's
   typical Liberty aside (see Hand-off).
 
