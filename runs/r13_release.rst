@@ -2,9 +2,9 @@ R13: the first ``make signoff`` from a clean checkout, and the trials that follo
 =====================================================================================
 
 R13 is ``make signoff THREADS=14`` run in a fresh clone of commit ``a5a778d`` with an empty build
-folder (started 17:55, ended 21:29, 3 hours 34 minutes). Everything below R13's own sections was read from its
-databases, reports and logs; the trials R13b and R13c ran from its placement with later flow
-changes and are marked as such.
+folder (started 17:55, ended 21:29, 3 hours 34 minutes). Every figure in R13's own sections was
+read from its databases, reports and logs; the trials R13b and R13c ran from its databases with
+later flow changes and are marked as such.
 
 Run
 ---
@@ -160,9 +160,16 @@ routing was stopped after 25 minutes when memory ran short beside R13's ECO (the
 47 GB); no routed figure was taken from it.
 
 R13c (trial, fanout cap of 32 at the top's placement with the clock-stage change, from R13's
-``3_pdn.odb`` on 4 and then 8 threads): placement found 211 fanout violations and added 288
-buffers; the clock stage left the port registers' offsets at -23.0..+34.6 ps. Its routing had not
-ended when this record was first written.
+``3_pdn.odb``; placement and clock tree on 4 threads, routing on 8): placement found 211 fanout
+violations and added 288 buffers (placement TNS -91 ps, against -0.6 ps in R13); the clock stage's
+early-register move took three rounds (7, 3 and 2 groups) and left the port registers' offsets at
+-23.0..+34.6 ps at placement parasitics (R13: -80.4..+36.2). On the global routes, before the
+route stage's repair, the worst setup read -72.2 ps against R13's -107.1 ps at the same point;
+the repair then added 180 buffers in 106 nets for 127 slews (R13: 78 in 58) and 362 hold buffers
+(R13: 1). Its detailed routing was still in its fourth iteration (5,919 violations after the
+third) when this session's time ran out, so no extracted figure exists and the fanout cap of 32
+was not committed: the global-route estimate is the figure that hid these nets' wire in R11a and
+R13, so it cannot judge the change.
 
 Hand-off (``make handoff``)
 ---------------------------
@@ -215,5 +222,5 @@ Not run
 -------
 
 No ECO, finish or sign-off of a top with the clock-stage change of ``afa394e`` (R13b) or with the
-fanout cap of 32 (R13c); the figures of those trials are placement, clock-tree and routing
-figures only.
+fanout cap of 32 (R13c); the figures of those trials are placement, clock-tree and global-route
+figures only. No extraction of R13c's routing.

@@ -72,7 +72,9 @@ Against R11a the release run removed the `ld_entry[0]` setup miss (-95.3 to -48.
 54 slews (the fanout cap at placement), and the verdict went from FAIL to OPEN. Since the release,
 commit `afa394e` changes the top's clock stage so that early port registers of the ungated tree
 are delayed after legalization (trial R13b: offsets -80.4 to -32.2 ps at placement); no routed top
-has it yet.
+has it yet. A trial with a fanout cap of 32 at the top's placement (R13c) reached global routing
+(-72.2 ps before repair, against R13's -107.1 ps) but not an extracted routing, and is not in
+the flow.
 
 ## Open items
 
