@@ -1,5 +1,5 @@
 R13: the first ``make signoff`` from a clean checkout, and the trials that followed it
-=====================================================================================
+======================================================================================
 
 R13 is ``make signoff THREADS=14`` run in a fresh clone of commit ``a5a778d`` with an empty build
 folder (started 17:55, ended 21:29, 3 hours 34 minutes). Every figure in R13's own sections was
