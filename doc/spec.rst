@@ -438,19 +438,20 @@ the bench's closing register reads, and the bench's steady window lies inside it
      - Memories, not counted
    * - idle
      - 0 to 1,969.1 ns, 1,771 cycles (35.4 to 1,701.9 ns)
-     - 6.76 mW
-     - 7.14%
+     - 6.65 mW
+     - 7.05%
      - 19.9 mW
    * - scalar
      - 0 to 1,956.9 ns, 1,760 cycles (19.9 to 1,686.4 ns)
-     - 15.30 mW
-     - 16.17%
+     - 15.17 mW
+     - 16.08%
      - 19.9 mW
    * - workload
      - 0 to 2,069.1 ns, 1,861 cycles (22.1 to 1,797.5 ns)
-     - 94.63 mW
+     - 94.32 mW
      - 100%
      - 19.9 mW
 
-The figures are those of runs R11 (tile) and R11a (top), from ``scripts/power_activity.sh``.
+The figures are those of run R13, the release run (``make signoff`` at commit ``a5a778d``), from
+``scripts/power_activity.sh`` on its routed tile and top.
 They are estimates, because the memories have a typical view only.
