@@ -219,9 +219,9 @@ hard macros. Pictures are in this folder beside each record.
      - -
      - -
    * - R13c
-     - top, trial: fanout cap 32 at placement with the clock-stage change (not committed)
-     - global route (detailed routing not finished)
-     - -72.2 (global routes, before repair)
+     - top, trial: fanout cap 32 at placement with the clock-stage change
+     - routing (route stage's extraction)
+     - -69.5
      - -
      - -
      - -

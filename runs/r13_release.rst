@@ -166,10 +166,34 @@ early-register move took three rounds (7, 3 and 2 groups) and left the port regi
 -23.0..+34.6 ps at placement parasitics (R13: -80.4..+36.2). On the global routes, before the
 route stage's repair, the worst setup read -72.2 ps against R13's -107.1 ps at the same point;
 the repair then added 180 buffers in 106 nets for 127 slews (R13: 78 in 58) and 362 hold buffers
-(R13: 1). Its detailed routing was still in its fourth iteration (5,919 violations after the
-third) when this session's time ran out, so no extracted figure exists and the fanout cap of 32
-was not committed: the global-route estimate is the figure that hid these nets' wire in R11a and
-R13, so it cannot judge the change.
+(R13: 1). Read on the route stage's extraction (``6_route.odb`` with its SPEF, the SDC between two
+SPEF reads), against R13's routing read the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R13 (cap 64)
+     - R13c (cap 32)
+   * - Setup endpoints missing at SS
+     - 1,254
+     - 1,052
+   * - Worst setup (ps)
+     - -74.1 (``iss_fma0_src_c``)
+     - -69.5 (``iss_add1_src_b``)
+   * - ``iss_fma0_src_c`` / ``iss_add1_src_a`` / ``iss_fma0_src_b`` (ps)
+     - -74.1 / -55.1 / -50.3
+     - -35.9 / -29.5 / -22.2
+   * - ``iss_add1_src_b`` (ps)
+     - -37.5
+     - -69.5
+   * - Port registers' clock offsets at SS (ps)
+     - -80.4..+36.2 (placement parasitics)
+     - -32.0..+41.5
+
+So the clock-stage change holds through routing (bar 55.6 ps), and the cap of 32 helps most
+issue-port groups and hurts one, whose cause was not read. The cap of 32 went into the flow
+after this trial (``flow/sauger_fpu/place_global.tcl``); R13c had no ECO, finish or sign-off.
 
 Hand-off (``make handoff``)
 ---------------------------
@@ -223,4 +247,4 @@ Not run
 
 No ECO, finish or sign-off of a top with the clock-stage change of ``afa394e`` (R13b) or with the
 fanout cap of 32 (R13c); the figures of those trials are placement, clock-tree and global-route
-figures only. No extraction of R13c's routing.
+figures only, and R13c's extraction is the route stage's.

@@ -6,4 +6,8 @@
 # seen it. No other signal net of the routed top had more than 92 loads. repair_design splits nets
 # above this limit into a tree by location, so no one driver takes a spread of that size. The limit
 # is the flow's; the SDC sets none.
-set_max_fanout 64 [current_design]
+# R13, with a limit of 64, still lost up to 86 ps of routed wire on issue-port select nets of 33 to
+# 63 loads. Trial R13c with 32, read on the route stage's extraction: 1,052 endpoints missing
+# against 1,254, worst -69.5 against -74.1 ps, most issue-port groups 20 to 40 ps better and one
+# (iss_add1_src_b) 32 ps worse (runs/r13_release.rst).
+set_max_fanout 32 [current_design]

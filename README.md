@@ -72,9 +72,10 @@ Against R11a the release run removed the `ld_entry[0]` setup miss (-95.3 to -48.
 54 slews (the fanout cap at placement), and the verdict went from FAIL to OPEN. Since the release,
 commit `afa394e` changes the top's clock stage so that early port registers of the ungated tree
 are delayed after legalization (trial R13b: offsets -80.4 to -32.2 ps at placement); no routed top
-has it yet. A trial with a fanout cap of 32 at the top's placement (R13c) reached global routing
-(-72.2 ps before repair, against R13's -107.1 ps) but not an extracted routing, and is not in
-the flow.
+has been signed off with it. A trial with both that change and a fanout cap of 32 at the top's
+placement (R13c), read on the route stage's extraction, kept the port registers within -32.0 to
++41.5 ps of the mean and took the issue ports from 1,254 missing endpoints at -74.1 ps to 1,052
+at -69.5 ps (most groups 20 to 40 ps better, one 32 ps worse); the cap of 32 is now in the flow.
 
 ## Open items
 
@@ -92,7 +93,8 @@ the flow.
 - Hold at FF (-4.8 ps, 14 endpoints): the useful skew on the late lanes costs hold on their `rf_`
   inputs, and the ECO gives a delay cell (30 ps at SS) only where setup keeps 5 ps after it; these
   endpoints had 3 to 28 ps.
-- Port skew (89.1 ps): fixed in the flow after the release (`afa394e`), judged at placement only.
+- Port skew (89.1 ps): fixed in the flow after the release (`afa394e`), judged through routing
+  (R13c, -32.0 to +41.5 ps) but not yet signed off.
 - At a release only the main bench counts for the mutants, and there the tile's control mutants
   stand at 13 of 20 (65%, bar 70%): the clock-gate enable checker reaches into the design, which
   the main bench may not do, so it runs in an extra bench, which counts for the normal sign-off
