@@ -9,6 +9,9 @@ set eco_delay_cell BUFx2_ASAP7_75t_R
 set eco_end_iter 64
 set eco_violations_fatal 1
 set eco_reroute_violations 0
+set eco_access_retries 3
+# output slew limit in ps on the routed parasitics; empty leaves it to repair_design
+set eco_slew_limit ""
 # repair_design on the routed parasitics, for slews and loads that the global routes hid, and
 # repair_timing for setup; empty leaves them out
 set eco_repair_design_options ""
@@ -41,9 +44,27 @@ global_route -start_incremental
 # Cells that repair_design adds or resizes are legalized with the delay cells below, and every net
 # on their pins is routed again.
 set block [ord::get_db_block]
+# Each instance's master and each pin's net before repair, so that every change is found after it:
+# added, resized and threshold-swapped cells, and pins that changed nets (clones take loads from
+# their original's net, pin swaps exchange nets, removed buffers merge them).
+proc eco_signal_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    return ""
+  }
+  $net getName
+}
 set before [dict create]
+set connections [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+  set name [$inst getName]
+  dict set before $name [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    set net [eco_signal_net $iterm]
+    if {$net ne ""} {
+      dict set connections $name/[[$iterm getMTerm] getName] $net
+    }
+  }
 }
 set repaired {}
 if {$eco_repair_design_options ne ""} {
@@ -52,12 +73,107 @@ if {$eco_repair_design_options ne ""} {
 if {$eco_repair_timing_options ne ""} {
   repair_timing -setup {*}$eco_repair_timing_options
 }
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend repaired $inst
+# Slews on the routed parasitics
+# repair_design times the nets that it works on with its own wire estimate, not with the routes'
+# parasitics: in R13 it left place4479/Y at 338.8 ps at SS, which this session's extraction and
+# sign-off both read, against the 320 ps limit. Where eco_slew_limit is set (ps), each output pin
+# over it on the extracted routes gets its cell sized up within its family and threshold flavour,
+# a step at a time, until the pin is under the limit or the family has no larger size.
+proc eco_larger_master {master} {
+  global dont_use
+  if {![regexp {^(.*)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} [$master getName] -> base size suffix vt]} {
+    return ""
+  }
+  set terms [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set best ""
+  set best_size 0
+  foreach candidate [[ord::get_db] getLibs] {
+    foreach other [$candidate getMasters] {
+      if {![regexp [format {^%sx([0-9]+)f?_ASAP7_75t_%s$} $base $vt] [$other getName] -> other_size]} continue
+      if {$other_size <= $size || ($best ne "" && $other_size >= $best_size)} continue
+      if {[lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $terms} continue
+      set barred 0
+      foreach pattern $dont_use {
+        if {[string match $pattern [$other getName]]} {
+          set barred 1
+        }
+      }
+      if {$barred} continue
+      set best $other
+      set best_size $other_size
+    }
+  }
+  return $best
+}
+set slew_upsized 0
+set slew_left {}
+if {$eco_slew_limit ne ""} {
+  set over {}
+  foreach pin [get_pins */Y] {
+    if {[get_property $pin slew_max] > $eco_slew_limit} {
+      lappend over $pin
+    }
+  }
+  foreach pin $over {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend slew_left [format "%s %.1f ps (clock net, the clock stage's)" [get_full_name $pin] [get_property $pin slew_max]]
+      continue
+    }
+    while {[get_property $pin slew_max] > $eco_slew_limit} {
+      set larger [eco_larger_master [$inst getMaster]]
+      if {$larger eq ""} {
+        lappend slew_left [format "%s %.1f ps (%s has no larger size)" [get_full_name $pin] [get_property $pin slew_max] [[$inst getMaster] getName]]
+        break
+      }
+      $inst swapMaster $larger
+      incr slew_upsized
+    }
+  }
+  puts "eco: [llength $over] output pins over $eco_slew_limit ps, $slew_upsized size steps, [llength $slew_left] left"
+  foreach line $slew_left {
+    puts "eco: slew left at $line"
   }
 }
+
+# A threshold twin keeps the layout apart from the implant layers (flow/vt_swap.tcl), so such a swap
+# neither moves nor needs new wires. Any other new or changed cell is legalized, and its nets are
+# routed again, as is every net that gained or lost a pin.
+set vt_swapped 0
+set rewired [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
+    lappend repaired $inst
+  } elseif {[dict get $before $name] ne $master} {
+    if {[regexp {^(.*)_ASAP7_75t_(L|R|SL)$} [dict get $before $name] -> old_base] &&
+        [regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> new_base] && $old_base eq $new_base} {
+      incr vt_swapped
+    } else {
+      lappend repaired $inst
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set key $name/[[$iterm getMTerm] getName]
+    set net [eco_signal_net $iterm]
+    set old_net [expr {[dict exists $connections $key] ? [dict get $connections $key] : ""}]
+    if {$net ne $old_net} {
+      foreach changed [list $net $old_net] {
+        if {$changed ne ""} {
+          dict set rewired $changed 1
+        }
+      }
+    }
+    dict unset connections $key
+  }
+}
+# Pins left over belonged to removed cells.
+dict for {key net} $connections {
+  dict set rewired $net 1
+}
+puts "eco: repair swapped [expr {$vt_swapped}] cells to a threshold twin, [dict size $rewired] nets changed pins"
 puts "eco: repair added or resized [llength $repaired] cells"
 
 # Hold misses
@@ -68,7 +184,7 @@ puts "eco: repair added or resized [llength $repaired] cells"
 set delay_fast 11.0
 set delay_slow 30.0
 set dbu [$block getDbUnitsPerMicron]
-set touched {}
+set touched [dict keys $rewired]
 foreach inst $repaired {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -80,8 +196,8 @@ foreach inst $repaired {
 set locked {}
 set inserted 0
 set skipped {}
-# Path ends go stale once timing is updated, so endpoints and slacks are read out first, and the
-# setup slacks after.
+# Path ends go stale once timing is updated, so the endpoints are read out first, and each one's
+# hold path and setup slack again when its turn comes.
 set ends {}
 foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 5000 -endpoint_path_count 1 \
     -slack_max $eco_hold_margin] {
@@ -95,24 +211,63 @@ foreach end $ends {
 puts "eco: [llength $misses] hold endpoints below $eco_hold_margin ps"
 foreach miss $misses {
   lassign $miss name slack pin iterm setup
-  set needed [expr {int(ceil(($eco_hold_margin - $slack) / $delay_fast))}]
   if {$iterm eq "NULL" || $iterm eq ""} {
     lappend skipped "$name is no instance pin"
     continue
   }
-  # A chain must leave the endpoint 20 ps of setup slack at the slow corner, or 5 ps where the
-  # endpoint misses hold outright (R09: two operand registers at -0.8 and -0.4 ps with 48 and 34
-  # ps of setup were left by the 20 ps rule).
-  set setup_floor [expr {$slack < 0 ? 5.0 : 20.0}]
-  if {$setup eq "" || $setup - $needed * $delay_slow < $setup_floor} {
-    lappend skipped [format "%s hold %.1f ps, setup %s ps" $name $slack $setup]
+  # A chain placed for an earlier endpoint may have mended this one too.
+  set path [lindex [find_timing_paths -path_delay min -corner fast -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path eq ""} {
+    lappend skipped "$name has no hold path"
     continue
   }
-  set box [[$iterm getInst] getBBox]
+  # The path goes stale at the next timing query, so its pins are read out at once.
+  set slack [get_property $path slack]
+  set path_pins [[$path path] pins]
+  set setup [get_property $pin slack_max]
+  if {$slack >= $eco_hold_margin} {
+    puts [format "eco: %s now at %.1f ps of hold" $name $slack]
+    continue
+  }
+  set needed [expr {int(ceil(($eco_hold_margin - $slack) / $delay_fast))}]
+  # A chain must leave 20 ps of setup slack at the slow corner, or 5 ps where the endpoint misses
+  # hold outright (R09: two operand registers at -0.8 and -0.4 ps with 48 and 34 ps of setup were
+  # left by the 20 ps rule).
+  set setup_floor [expr {$slack < 0 ? 5.0 : 20.0}]
+  set chain_slow [expr {$needed * $delay_slow}]
+  # Where the endpoint's own setup slack is too small, the chain goes before an earlier input pin
+  # of its hold path whose worst setup slack through that pin covers it, the nearest such pin to
+  # the endpoint. An operand register takes the late issue-port paths and the early rf_ paths
+  # through one AND-OR mux (R13: 14 rf_ hold misses of -4.8 ps at most, whose registers had 3 to
+  # 28 ps of setup); a chain on the rf_ input of the mux delays only the rf_ paths.
+  set target ""
+  if {$setup ne "" && $setup - $chain_slow >= $setup_floor} {
+    set target $pin
+  } else {
+    foreach point [lreverse $path_pins] {
+      if {[$point is_top_level_port] || ![$point is_load]} continue
+      set point_iterm [sta::sta_to_db_pin $point]
+      if {$point_iterm eq "NULL" || $point_iterm eq ""} continue
+      set master [[$point_iterm getInst] getMaster]
+      if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+      set point_setup [get_property $point slack_max]
+      if {$point_setup ne "" && $point_setup - $chain_slow >= $setup_floor} {
+        set target $point
+        puts [format "eco: %s hold %.1f ps, setup %s ps: chain before %s (setup %.1f ps)" $name $slack $setup [get_full_name $point] $point_setup]
+        break
+      }
+    }
+  }
+  if {$target eq ""} {
+    lappend skipped [format "%s hold %.1f ps, setup %s ps, no pin of its hold path with %.1f ps of setup" $name $slack $setup [expr {$chain_slow + $setup_floor}]]
+    continue
+  }
+  set target_iterm [sta::sta_to_db_pin $target]
+  set box [[$target_iterm getInst] getBBox]
   set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
   for {set index 0} {$index < $needed} {incr index} {
-    lappend touched [[$iterm getNet] getName]
-    insert_buffer -buffer_cell $eco_delay_cell -load_pins [list $pin] -location $location \
+    lappend touched [[$target_iterm getNet] getName]
+    insert_buffer -buffer_cell $eco_delay_cell -load_pins [list $target] -location $location \
       -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
     incr inserted
   }
@@ -165,7 +320,7 @@ set moving [dict create]
 foreach inst $repaired {
   dict set moving [$inst getName] 1
 }
-if {$inserted > 0 || [llength $rerouted] > 0 || [llength $repaired] > 0} {
+if {$inserted > 0 || [llength $rerouted] > 0 || [llength $repaired] > 0 || [dict size $rewired] > 0} {
   # Placement
   # Only the new and resized cells move: every other instance is locked while they are legalized.
   foreach inst [$block getInsts] {
@@ -232,7 +387,42 @@ if {$inserted > 0 || [llength $rerouted] > 0 || [llength $repaired] > 0} {
     }
   }
   global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt -allow_congestion
-  detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter $eco_end_iter -verbose 1
+  # Pins without access
+  # The detailed router can stop with DRT-1231 (no access point) on a pin of a net that the ECO did
+  # not touch, where the net's old wires block every access point (R11's top, with repair_timing:
+  # operand[2045]_reg/SI after 45 minutes). The named pins' nets lose their wires too, and the
+  # router runs again along the global routes, at most eco_access_retries times; any other error,
+  # or a pin whose net has no wires left to remove, stops the stage.
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter $eco_end_iter -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt >= $eco_access_retries} {
+      utl::error FLW 28 "eco: detailed routing stopped ($message) after $attempt retries"
+    }
+    set cleared 0
+    foreach {line name} $pins {
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 29 "eco: no instance for the pin $name that DRT-1231 names"
+      }
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+      puts "eco: no access point for $name, its net's wires removed"
+    }
+    if {$cleared == 0} {
+      utl::error FLW 30 "eco: DRT-1231 on pins whose nets have no wires to remove: [lmap {line name} $pins {set name}]"
+    }
+  }
   set violations [detailed_route_num_drvs]
   if {$violations > 0} {
     write_db $build/6_eco_unclean.odb
