@@ -18,7 +18,11 @@ set eco_reroute_violations 1
 # the ECO's router revisits the whole top (71 minutes on 8 threads in R10a). R09 also left seven
 # pins over the 320 ps slew limit at SS, which repair_design fixes here on the routed parasitics,
 # keeping slews and loads 5% inside their limits.
-set eco_hold_margin 3
+# R14 placed its hold chains for a 3 ps margin and sign-off read +0.6 ps at FF after the finish's
+# threshold swap, while flat timing, which sees the tiles' registers, read -3.4 ps on an rf_ input
+# (rf_add0_a[116] to operand[1652]_reg); the chains go before the rf_ input buffers, which keep
+# over 200 ps of setup, so the margin is now 8 ps.
+set eco_hold_margin 8
 set eco_repair_design_options {-slew_margin 5 -cap_margin 5}
 # repair_design times its nets with its own wire estimate: in R13 it left place4479/Y at 338.8 ps
 # and place4483/Y at 330.6 ps, which the ECO's session read on the extracted routes as sign-off
@@ -36,4 +40,11 @@ set eco_slew_limit 304
 # 230 cells sized up, 46 cloned, 84 pin swaps; TNS -21,759 to -1,051 ps) in 5 minutes. The ECO now
 # routes again every net that changed pins, leaves threshold twins in place, and meets DRT-1231 by
 # removing the named pins' wires and routing again (flow/eco.tcl).
-set eco_repair_timing_options {-repair_tns 30}
+# In R14 that repair (-69.7 -> -11.1 ps on its estimate: 878 cells resized, 45 cloned, 120 pin
+# swaps) read -89.2 ps once routed and extracted: its clones and the nets that they took over had
+# no parasitics in the session (EST-0027, wire-load models), and a cloned BUFx4 took 135.9 ps to
+# its far loads. The finish's threshold swap then took -90.4 to -45.4 ps. So the ECO repairs by
+# sizing and threshold swaps alone, whose nets keep their extracted parasitics: on R14's routing a
+# probe of the ECO up to routing read -69.7 -> -43.5 ps (906 cells resized, 643 of them threshold
+# swaps), against the -11.1 ps that the clones had promised.
+set eco_repair_timing_options {-repair_tns 30 -skip_gate_cloning -skip_buffering -skip_pin_swap -skip_buffer_removal}
