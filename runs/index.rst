@@ -228,3 +228,25 @@ hard macros. Pictures are in this folder beside each record.
      - -
      - -
      - -
+   * - R14
+     - tile, ``make signoff`` at ``a24ee32`` (``runs/r14_closure.rst``)
+     - sign-off (PASS), recorded
+     - +14.9
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 25,271
+     - 3,184
+   * - R14
+     - top, same run; the top's ECO of ``9a8d45e`` (setup repair with clones, hold chains before
+       earlier pins, slews sized up)
+     - sign-off (FAIL: setup open; the hold, slew and port-skew rows had nothing left under them),
+       recorded
+     - -45.6
+     - -3,295
+     - +0.6
+     - 0
+     - 0
+     - 31,584
+     - 4,249

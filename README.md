@@ -8,7 +8,7 @@ five flags and subnormals in hardware. It is eight copies of one hardened lane t
 feeders, issue and result-bus control, a 64-entry load-data buffer on four SRAM macros and an
 AHB-Lite register block for the gating policy and activity counters.
 
-![The routed top (R13, the release run): eight tiles (grey) in two rows around the feeder spine, memories (yellow), spine cells (blue), flops (red) and clock cells (green)](runs/r13_top_routed.png)
+![The routed top (R14): eight tiles (grey) in two rows around the feeder spine, memories (yellow), spine cells (blue), flops (red) and clock cells (green)](runs/r14_top_routed.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 review of the plan is `doc/design_review.rst`, and the notes for the core's integration team are
@@ -16,33 +16,33 @@ review of the plan is `doc/design_review.rst`, and the notes for the core's inte
 
 ## Targets
 
-Every figure below comes from run R13, the release run: `make signoff THREADS=14` in a clean
-clone of commit `a5a778d` (release 1.0), recorded in `runs/r13_release.rst`, unless the row names
-another run.
+Every figure below comes from run R14: `make signoff THREADS=14` in a clean clone of commit
+`a24ee32`, whose top ECO stage ran with the ECO files of `9a8d45e`, recorded in
+`runs/r14_closure.rst`, unless the row names another run. R13 is the run of release 1.0.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 1111 ps at SS, 5% OCV, 35 ps uncertainty; hold at FF | sign-off PASS: setup +14.9 ps, hold +6.7 ps (FF) | R13 |
-| Core clock, top | same | sign-off: setup -48.1 ps (391 endpoints, all from the issue ports), hold -4.8 ps at FF (14 endpoints), met at TT (+6.9 ps) and SS; pending | R13 |
-| Port registers' clock | within 55.6 ps of the mean | tile 27.1 ps; top 89.1 ps at SS on 18 registers of the ungated tree (pending; moved to 35.9 ps at placement by the clock-stage change after R13, trial R13b) | R13 |
-| Tile and spine clock | within 30 ps at SS | tile registers 6.8 ps after the spine's at SS (13.2 ps at FF), mean arrivals on the routed parasitics | R13, `make flat-timing` |
-| Placed cells | about 210,000 | 233,120 routed: 8 x 25,271 tile cells and 30,952 top cells | R13, `scripts/check_targets.py` |
-| Tile cells | about 24,000 placed | 25,271 routed (24,106 at placement in R01) | R13 |
-| Top own cells | about 18,000 placed (limit 36,000) | 30,952 routed | R13 |
+| Core clock, tile | 1111 ps at SS, 5% OCV, 35 ps uncertainty; hold at FF | sign-off PASS: setup +14.9 ps, hold +6.7 ps (FF) | R14 |
+| Core clock, top | same | sign-off: setup -45.6 ps (192 endpoints, all from the issue ports; pending), hold +0.6 ps at FF, +5.7 ps at TT | R14 |
+| Port registers' clock | within 55.6 ps of the mean | tile 27.1 ps; top 39.8 ps at SS (R13: 89.1 ps before the clock-stage change) | R14 |
+| Tile and spine clock | within 30 ps at SS | tile registers 12.5 ps before the spine's at SS (5.4 ps at FF), mean arrivals on the routed parasitics | R14, `make flat-timing` |
+| Placed cells | about 210,000 | 233,752 routed: 8 x 25,271 tile cells and 31,584 top cells | R14, `scripts/check_targets.py` |
+| Tile cells | about 24,000 placed | 25,271 routed (24,106 at placement in R01) | R14 |
+| Top own cells | about 18,000 placed (limit 36,000) | 31,584 routed | R14 |
 | Tile starting utilization | 62% | 61.95% | R01 |
-| Tile outline | 2:1, pins on one long edge; at most 5,197.1 um2 | 102.384 x 50.760 um (5,197.0 um2), all pins north on M5 | R01, sign-off goals R13 |
-| Top outline | about 3:1; at most 62,270.7 um2 | 425.520 x 146.340 um (62,270.6 um2, 2.91:1) | R05, sign-off goals R13 |
+| Tile outline | 2:1, pins on one long edge; at most 5,197.1 um2 | 102.384 x 50.760 um (5,197.0 um2), all pins north on M5 | R01, sign-off goals R14 |
+| Top outline | about 3:1; at most 62,270.7 um2 | 425.520 x 146.340 um (62,270.6 um2, 2.91:1) | R05, sign-off goals R14 |
 | Channels between tiles | at most 10 um | 3.888 um | `scripts/check_floorplan_top.tcl` |
-| Sustained throughput | 4.0 results per cycle | 4.0 (`FIGURE results_per_cycle`) | sign-off bench, R13 |
-| Latency | FMA 5, add 3, accumulation spacing 2 | checked cycle-exactly by the bench | sign-off bench, R13 |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 100% | sign-off coverage, R13 |
-| Mutants | bars of the limits | tile 29 of 30, control 20 of 20; top 29 of 30, control 20 of 20 (with the clock-gate enable checker in an extra bench; at a release, main bench alone, control 60% at the tile and 75% at the top) | sign-off mutants, R13 |
-| Flops behind clock gates | at least 92% | 98.96% (17,350 of 17,533) | R13, `scripts/check_targets.py` on the routed netlists |
-| SLVT share | at most 35% | 2.40% over both levels (5,584 of 233,120) | R13, `scripts/check_targets.py` |
-| Idle power | at most 15% of full load | 7.05% (estimate): 6.65 of 94.32 mW at SS | R13, `scripts/power_activity.sh` on the routed tile and top with their SPEF |
-| Scalar power | at most 30% of full load | 16.08% (estimate): 15.17 of 94.32 mW at SS | same |
-| Static IR drop | 3% per rail (top 2%, tile 1%) | tile VDD 0.26%, VSS 0.23%; top VDD 1.34%, VSS 1.44% | R13 |
-| Scan | full scan, chains by location | tile 1 chain of 1,714; top 9 chains, 17,533 flops; every chain shifts in simulation of the finished top | R13, `scripts/check_scan.sh` |
+| Sustained throughput | 4.0 results per cycle | 4.0 (`FIGURE results_per_cycle`) | sign-off bench, R14 |
+| Latency | FMA 5, add 3, accumulation spacing 2 | checked cycle-exactly by the bench | sign-off bench, R14 |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 100% | sign-off coverage, R14 |
+| Mutants | bars of the limits | tile 29 of 30, control 20 of 20; top 29 of 30, control 20 of 20 (with the clock-gate enable checker in an extra bench; by the main bench alone, which binds at a release, control 65% at the tile in R13's release run and 75% at the top in R14) | sign-off mutants, R14 |
+| Flops behind clock gates | at least 92% | 98.96% (17,350 of 17,533) | R14, `scripts/check_targets.py` on the routed netlists |
+| SLVT share | at most 35% | 2.93% over both levels (6,848 of 233,752) | R14, `scripts/check_targets.py` |
+| Idle power | at most 15% of full load | 7.27% (estimate): 6.89 of 94.78 mW at SS | R14, `scripts/power_activity.sh` on the routed tile and top with their SPEF |
+| Scalar power | at most 30% of full load | 16.26% (estimate): 15.41 of 94.78 mW at SS | same |
+| Static IR drop | 3% per rail (top 2%, tile 1%) | tile VDD 0.26%, VSS 0.23%; top VDD 1.34%, VSS 1.44% | R14 |
+| Scan | full scan, chains by location | tile 1 chain of 1,714; top 9 chains, 17,533 flops; every chain shifts in simulation of the finished top | R14, `scripts/check_scan.sh` |
 
 Figures on placement parasitics are estimates, and so is any figure that rests on the SRAM
 macro's typical-only timing view. The power figures come from gate-level simulation of the bench's
@@ -53,53 +53,52 @@ is given beside them and not counted; their view is typical only, so the ratios 
 
 ## Status and release 1.0
 
-The design is **not signed off**. Release 1.0 is commit `a5a778d` (tag `v1.0`), whose
-clean-checkout `make signoff` (run R13, `runs/r13_release.rst`) gave the figures above:
+The design is **not signed off**. Release 1.0 is commit `a5a778d` (tag `v1.0`), made by run R13
+(`runs/r13_release.rst`). The latest full run is R14 (`runs/r14_closure.rst`): `make signoff`
+from a clean clone of `a24ee32`, with the top's ECO stage of `9a8d45e`, 4 hours 39 minutes on 14
+threads:
 
 - `sauger_tile`: **SIGNOFF PASS**, 26 checks passed (setup +14.9 ps at SS, hold +6.7 ps at FF).
-- `sauger_fpu`: **SIGNOFF OPEN**, 25 checks passed; every miss is on the pending list: setup
-  -48.1 ps at SS (391 endpoints from the issue ports), hold -4.8 ps at FF (14 endpoints from the
-  `rf_` ports), port skew 89.1 ps at SS (18 registers of the ungated tree), 2 slews over 320 ps.
-- Own checks: scan shift, four-state reset, targets and power ratios pass; flat timing fails in
-  the top (-54.6 ps at SS, the same issue-port paths); the crossings into the tiles pass (+2.3 ps
-  setup, +9.2 ps hold).
-- `signoff run --release` fails at the tile on the release's mutant bar (control mutants 65% by
-  the design's own bench alone, bar 70%); at the top it fails on the open slack, clock and electrical items, which a release does not take from the pending list, and on its check of the tile's release verdict.
-- `make handoff` wrote and read back every view of both levels from R13's databases, the top's
-  typical Liberty aside (see Hand-off).
+- `sauger_fpu`: setup -45.6 ps at SS on 192 endpoints from the issue ports, on the pending list;
+  hold (+0.6 ps at FF), port skew (39.8 ps, bar 55.6 ps) and signal slews (worst 296.8 ps) now
+  pass, so their pending rows have gone. The whole run read **SIGNOFF FAIL** because those three
+  rows were still listed with nothing under them; a run of the slack, clock and electrical checks
+  with the rows removed (own `--out`) is recorded in `runs/r14_closure.rst`.
+- Own checks: scan shift, four-state reset, targets and power ratios pass; flat timing fails:
+  top setup -33.6 ps, the crossing from the issue control into the tiles -7.7 ps at SS, and top
+  hold -3.4 ps at FF on an `rf_` input (the tile +17.1 ps and +6.7 ps).
+- `signoff run --release` and `make handoff` were not run on R14; the hand-off of record is R13's.
 
-Against R11a the release run removed the `ld_entry[0]` setup miss (-95.3 to -48.1 ps) and 52 of
-54 slews (the fanout cap at placement), and the verdict went from FAIL to OPEN. Since the release,
-commit `afa394e` changes the top's clock stage so that early port registers of the ungated tree
-are delayed after legalization (trial R13b: offsets -80.4 to -32.2 ps at placement); no routed top
-has been signed off with it. A trial with both that change and a fanout cap of 32 at the top's
-placement (R13c), read on the route stage's extraction, kept the port registers within -32.0 to
-+41.5 ps of the mean and took the issue ports from 1,254 missing endpoints at -74.1 ps to 1,052
-at -69.5 ps (most groups 20 to 40 ps better, one 32 ps worse); the cap of 32 is now in the flow.
+Against R13: port skew 89.1 -> 39.8 ps (the clock stage delays early ungated port registers after
+legalization, `afa394e`), hold -4.8 -> +0.6 ps (the ECO places a hold chain before an earlier pin
+of the hold path where the register's own setup cannot take it), 2 slews -> 0 (the ECO sizes up
+outputs over 304 ps on the routed parasitics), setup -48.1 -> -45.6 ps on 391 -> 192 endpoints
+(fanout cap 32 at placement and setup repair in the ECO).
 
 ## Open items
 
-- `signoff/pending` lists what the sign-off command finds unmet at the top, with figures (R13):
-  setup, hold at FF, slews and port skew.
-- Setup on the issue ports (-48.1 ps at SS, -74.3 ps before the finish's threshold swap). On the
-  route stage's extraction the worst paths run through select nets of 33 to 63 loads whose routed
-  wire (up to 86 ps to one load) placement and global routing do not see on the kit's blended
-  wire resistance; the top's ECO does no setup repair, since `repair_timing` there left a scan pin
-  without access in R11 (DRT-1231). The derates on the reference register's and the capture lane's
-  clock paths (about 470 ps each at SS) cost about 47 ps on each such path; with
-  `mean_clock_arrival`, which `signoff help timing` offers as the same budget given as a number,
-  R10b's layout read -21.5 ps instead of -49.7 ps in an analysis run. It is not used, because it
-  would change what the budget measures without a review of the plan.
-- Hold at FF (-4.8 ps, 14 endpoints): the useful skew on the late lanes costs hold on their `rf_`
-  inputs, and the ECO gives a delay cell (30 ps at SS) only where setup keeps 5 ps after it; these
-  endpoints had 3 to 28 ps.
-- Port skew (89.1 ps): fixed in the flow after the release (`afa394e`), judged through routing
-  (R13c, -32.0 to +41.5 ps) but not yet signed off.
+- `signoff/pending` lists the one item that the sign-off command finds unmet at the top: setup on
+  the issue ports (-45.6 ps at SS, R14). The worst paths run from the port through the select
+  decode and its buffer tree to the AND-OR mux of the operand feeder; the derates on the reference
+  register's and the capture lane's clock paths (about 470 ps each at SS) take about 47 ps of each.
+  In R14 the ECO's setup repair read -11.1 ps on its estimate and -89.2 ps once routed, because its
+  clones were timed without parasitics; the finish's threshold swap brought it to -45.4 ps. The
+  ECO now repairs by sizing and threshold swaps alone (`c53db81`; on R14's routing a probe read
+  -43.5 ps before the swap), judged in trial R15. With `mean_clock_arrival`, which
+  `signoff help timing` offers as the same budget given as a number, R10b's layout read -21.5 ps
+  instead of -49.7 ps in an analysis run; it is not used, because it would change what the budget
+  measures without a review of the plan.
+- Flat timing (R14): the crossing from `fma_op_e1` into the tiles at -7.7 ps (R13: +2.3 ps), and
+  top hold -3.4 ps at FF on an `rf_` input, where sign-off, with another reference register for
+  the port budget, read +0.6 ps; the ECO's hold margin is now 8 ps (`c53db81`), not yet run
+  through a whole `make signoff`.
 - At a release only the main bench counts for the mutants, and there the tile's control mutants
-  stand at 13 of 20 (65%, bar 70%): the clock-gate enable checker reaches into the design, which
-  the main bench may not do, so it runs in an extra bench, which counts for the normal sign-off
-  (20 of 20) but not at a release.
-- The top's own cell count (30,952 routed) is far above the plan's 18,000.
+  stand at 13 of 20 (65%, bar 70%, R13): the clock-gate enable checker reaches into the design,
+  which the main bench may not do, so it runs in an extra bench, which counts for the normal
+  sign-off (20 of 20) but not at a release. Read from the RTL, the seven survivors change only
+  when internal stage registers load, which reaches no output; the command's proof did not settle
+  them within its time.
+- The top's own cell count (31,584 routed) is far above the plan's 18,000.
 - The design review lists the select change (row 21); the RTL changed after the freeze at
   `c06a996` only there.
 - Own checks (`scripts/`) and how each was seen to fail: `check_scan.sh` (a rewired SI, a tied
@@ -152,10 +151,11 @@ beside the top's sign-off, on `RELEASE_SIDE_THREADS` (default 4); the tile's bui
 `THREADS` and the top's build and sign-off the rest, so each build's thread count is fixed by the
 two settings. A step that fails does not stop the ones after it. The run ends with one line per
 level and check (PASS, OPEN or FAIL with its main figure), also kept in
-`build/release/summary.txt`, and make exits non-zero unless every line passes. The stage times of
-R13, the first clean-checkout run, took 3 hours 34 minutes on 14 threads: the tile 27 minutes
+`build/release/summary.txt`, and make exits non-zero unless every line passes. R13, the first clean-checkout run, took 3 hours 34 minutes on 14 threads: the tile 27 minutes
 to build and 15 to sign off, the top 151 minutes to build (routing 79, ECO 54) and 24 to sign off,
-and the own checks 37 minutes beside the top's sign-off.
+and the own checks 37 minutes beside the top's sign-off. R14 took 4 hours 39 minutes: the top's
+routing 104 minutes and its ECO, which now repairs setup and routes again the nets of every cell
+that it changed and of their neighbours, 87.
 The sign-off configurations name `build/`, so the target
 signs off only with the default `BUILD_DIR`.
 
