@@ -31,10 +31,11 @@ Run
      - **SIGNOFF FAIL**, 25 passed; failed: slack, clocks, electrical. Setup -45.6 ps on its
        pending row; the hold, slew and port-skew rows had nothing under them, which fails them
      - 25 min
-   * - sign-off ``sauger_fpu`` again, ``--only slack,clocks,electrical``, with those three rows
-       removed (own ``--out``)
-     - see below
-     - 
+   * - sign-off ``sauger_fpu`` again, ``--only slack,clocks,electrical -j 2``, with those three
+       rows removed (own ``--out``, beside trial R15's ECO)
+     - **SIGNOFF PARTIAL**: slack OPEN (35 of 36, setup on its pending row), clocks PASS (16 of
+       16), electrical PASS (13 of 13)
+     - 56 min
    * - scan shift (``scripts/check_scan.sh``)
      - PASS
      - 12 min
@@ -146,6 +147,16 @@ The crossing from the issue control's opcode registers into the tiles went from 
 -7.7 ps (``fma_op_e1[2]_reg`` to ``u_tile_0/u_fma_even.e3_significand[46]_reg``); the top setup
 read -33.6 ps there against sign-off's -45.6 ps, the budget's reference register being another.
 Neither cause was read further in R14.
+
+Trial R15
+---------
+
+The ECO and finish stages of ``c53db81`` (sizing and threshold swaps alone, hold margin 8 ps) were
+started at 04:21 on a copy of R14's routed top, on 10 threads, to be signed off with their own
+``--out``. Before routing the ECO read -43.5 ps (as the probe), placed 171 delay cells for 165
+hold endpoints under 8 ps, and routed again the nets of 36,294 neighbouring pins; its router was
+in its first iterations (29,056 violations after the first) when the session's stop ended it. R15
+has no routed figure.
 
 Not run
 -------

@@ -63,7 +63,7 @@ threads:
   hold (+0.6 ps at FF), port skew (39.8 ps, bar 55.6 ps) and signal slews (worst 296.8 ps) now
   pass, so their pending rows have gone. The whole run read **SIGNOFF FAIL** because those three
   rows were still listed with nothing under them; a run of the slack, clock and electrical checks
-  with the rows removed (own `--out`) is recorded in `runs/r14_closure.rst`.
+  with the rows removed (own `--out`) read slack OPEN, clocks and electrical PASS.
 - Own checks: scan shift, four-state reset, targets and power ratios pass; flat timing fails:
   top setup -33.6 ps, the crossing from the issue control into the tiles -7.7 ps at SS, and top
   hold -3.4 ps at FF on an `rf_` input (the tile +17.1 ps and +6.7 ps).
@@ -84,7 +84,7 @@ outputs over 304 ps on the routed parasitics), setup -48.1 -> -45.6 ps on 391 ->
   In R14 the ECO's setup repair read -11.1 ps on its estimate and -89.2 ps once routed, because its
   clones were timed without parasitics; the finish's threshold swap brought it to -45.4 ps. The
   ECO now repairs by sizing and threshold swaps alone (`c53db81`; on R14's routing a probe read
-  -43.5 ps before the swap), judged in trial R15. With `mean_clock_arrival`, which
+  -43.5 ps before the swap); trial R15, which was to route and sign it off, was stopped unfinished. With `mean_clock_arrival`, which
   `signoff help timing` offers as the same budget given as a number, R10b's layout read -21.5 ps
   instead of -49.7 ps in an analysis run; it is not used, because it would change what the budget
   measures without a review of the plan.
