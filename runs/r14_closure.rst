@@ -127,8 +127,8 @@ and the path misses by 45.4 ps.
 
 Since the clones' cost shows only once routed, the top's ECO now repairs by sizing and threshold
 swaps alone (commit ``c53db81``). A probe of that ECO up to routing on R14's routed database read
--69.7 -> -43.5 ps (906 cells resized, 643 of them threshold swaps, no clones); trial R15 routes
-and signs it off.
+-69.7 -> -43.5 ps (906 cells resized, 643 of them threshold swaps, no clones); trial R15 was to route
+and sign it off (see below).
 
 Hold
 ----
