@@ -28,10 +28,15 @@ set incremental_route_options {-allow_congestion}
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
 
-# Repair without incremental routing
-# The incremental router stopped in the first setup repair on the global routes with a negative
-# edge usage (GRT-0228, usage 65535 against 3300). The repaired netlist is routed afresh instead.
-set incremental_repair 0
+# Repair with incremental routing
+# The incremental router once stopped in the first setup repair on the global routes with a
+# negative edge usage (GRT-0228, usage 65535 against 3300), so the repaired netlist was routed
+# afresh instead. Repair then timed the nets that it changed on placement estimates, and the fresh
+# routes took other paths: on R14's clock-tree database the repair read -6.4 ps and the fresh
+# global routes -45.4 ps, where the extraction after detailed routing read -64.5 ps. A probe of
+# this stage with incremental routing on the same database ran without GRT-0228 and read -13.7 ps
+# at the end of the repair and -16.0 ps on the final global routes (TNS -686 ps against -3,391).
+set incremental_repair 1
 
 # Detailed routing
 # In run R07 the first iteration alone took 57 minutes on 8 threads and left 23,872 violations.
