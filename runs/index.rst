@@ -250,3 +250,23 @@ hard macros. Pictures are in this folder beside each record.
      - 0
      - 31,584
      - 4,249
+   * - R16
+     - tile, ``make signoff`` at ``f399f48`` (``runs/r16_closure.rst``)
+     - sign-off (PASS), recorded
+     - +14.9
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - R16
+     - top, same run; route stage of ``a4cdb2c`` (repair on incremental global routes)
+     - route stage (extraction); ECO stopped unfinished by the session's stop (DRT-1231 twice)
+     - -52.8
+     - -15,555
+     - -1.4 (flow, route stage)
+     - 0
+     - 0 (router)
+     - n/a
+     - n/a

@@ -69,6 +69,13 @@ threads:
   hold -3.4 ps at FF on an `rf_` input (the tile +17.1 ps and +6.7 ps).
 - `signoff run --release` and `make handoff` were not run on R14; the hand-off of record is R13's.
 
+R16 (`runs/r16_closure.rst`), `make signoff` from a clean clone of `f399f48` with the top's route
+stage of `a4cdb2c`, was ended by the session's stop in the top's ECO, so the figures above stay
+R14's. Its tile signed off PASS again (setup +14.9 ps, hold +6.7 ps). The top's route stage, which
+now repairs on incremental global routes, read -52.8 ps on its extraction (R14: -64.5 ps) and the
+ECO's sizing-only repair -37.2 ps on its estimate; the ECO's detailed router then stopped twice
+with DRT-1231 on pins of the east memory, and each retry began a full detailed route.
+
 Against R13: port skew 89.1 -> 39.8 ps (the clock stage delays early ungated port registers after
 legalization, `afa394e`), hold -4.8 -> +0.6 ps (the ECO places a hold chain before an earlier pin
 of the hold path where the register's own setup cannot take it), 2 slews -> 0 (the ECO sizes up
@@ -88,6 +95,14 @@ outputs over 304 ps on the routed parasitics), setup -48.1 -> -45.6 ps on 391 ->
   `signoff help timing` offers as the same budget given as a number, R10b's layout read -21.5 ps
   instead of -49.7 ps in an analysis run; it is not used, because it would change what the budget
   measures without a review of the plan.
+- The top's route stage repairs on incremental global routes since `a4cdb2c`: on R14's clock-tree
+  database the fresh routes after a non-incremental repair had given back 39 of its 66 ps, and in
+  R16 the extraction read -52.8 ps instead of -64.5 ps. The global routes' estimate still reads
+  about 30 to 40 ps better than the extraction on the issue paths (input wires from the north pins
+  and clock latency), which the stage's setup margin of 25 ps does not cover.
+- The top's ECO in R16 met DRT-1231 on the east memory's `rdata_out[11]` and `rdata_out[12]`, pins
+  that no ECO edit names; each retry reruns the whole detailed route (about an hour), so the ECO
+  did not end within the session. The cells beside those pins were not examined.
 - Flat timing (R14): the crossing from `fma_op_e1` into the tiles at -7.7 ps (R13: +2.3 ps), and
   top hold -3.4 ps at FF on an `rf_` input, where sign-off, with another reference register for
   the port budget, read +0.6 ps; the ECO's hold margin is now 8 ps (`c53db81`), not yet run
@@ -155,7 +170,9 @@ level and check (PASS, OPEN or FAIL with its main figure), also kept in
 to build and 15 to sign off, the top 151 minutes to build (routing 79, ECO 54) and 24 to sign off,
 and the own checks 37 minutes beside the top's sign-off. R14 took 4 hours 39 minutes: the top's
 routing 104 minutes and its ECO, which now repairs setup and routes again the nets of every cell
-that it changed and of their neighbours, 87.
+that it changed and of their neighbours, 87. In R16 the top's routing took 97 minutes, and its ECO
+had run over three hours when the session's stop ended it (two DRT-1231 retries, each a full
+detailed route).
 The sign-off configurations name `build/`, so the target
 signs off only with the default `BUILD_DIR`.
 
