@@ -10,6 +10,9 @@ set eco_end_iter 64
 set eco_violations_fatal 1
 set eco_reroute_violations 0
 set eco_access_retries 3
+# Masters of hard macros whose pins' signal nets all lose their wires and are routed again along
+# their global routes whenever the ECO routes at all; empty keeps their wires
+set eco_reroute_masters {}
 # output slew limit in ps on the routed parasitics; empty leaves it to repair_design
 set eco_slew_limit ""
 # repair_design on the routed parasitics, for slews and loads that the global routes hid, and
@@ -377,6 +380,31 @@ if {$inserted > 0 || [llength $rerouted] > 0 || [llength $repaired] > 0 || [dict
   }
   puts "eco: $neighbour_nets pins of neighbouring cells, their nets routed again"
 
+  # Nets on the pins of the listed macros (eco_reroute_masters)
+  # The detailed router takes a pin into a routing window wherever the net's kept wires end on it,
+  # and stops with DRT-1231 when none of the pin's access points of this run lies in that window.
+  # A macro pin's kept wire can end where this run's pin access has no point, so such nets are
+  # routed again from their global routes, to the access points of this run.
+  set macro_nets 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set listed 0
+    foreach pattern $eco_reroute_masters {
+      if {[string match $pattern $master]} {
+        set listed 1
+      }
+    }
+    if {!$listed} continue
+    foreach iterm [$inst getITerms] {
+      set net [eco_signal_net $iterm]
+      if {$net ne ""} {
+        lappend touched $net
+        incr macro_nets
+      }
+    }
+  }
+  puts "eco: $macro_nets pins of the listed macros ($eco_reroute_masters), their nets routed again"
+
   # Routing
   # The nets that gained a delay cell or a repaired cell lose their wires and are routed again with
   # the new nets, as do the nets of the routing's violations and of the neighbours.
@@ -404,6 +432,9 @@ if {$inserted > 0 || [llength $rerouted] > 0 || [llength $repaired] > 0 || [dict
     if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt >= $eco_access_retries} {
       utl::error FLW 28 "eco: detailed routing stopped ($message) after $attempt retries"
     }
+    # On a macro's pin, the wires of every signal net on that macro go, since its other pins'
+    # kept wires can stop the next attempt in the same way (R16: u_ldb.u_ram_3.u_macro's
+    # rdata_out[11] and then rdata_out[12], an hour of routing apart).
     set cleared 0
     foreach {line name} $pins {
       set slash [string last / $name]
@@ -411,13 +442,22 @@ if {$inserted > 0 || [llength $rerouted] > 0 || [llength $repaired] > 0 || [dict
       if {$inst eq "NULL"} {
         utl::error FLW 29 "eco: no instance for the pin $name that DRT-1231 names"
       }
-      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+      if {[[$inst getMaster] isBlock]} {
+        set iterms [$inst getITerms]
+      } else {
+        set iterms [list [$inst findITerm [string range $name [expr {$slash + 1}] end]]]
       }
-      puts "eco: no access point for $name, its net's wires removed"
+      set inst_cleared 0
+      foreach iterm $iterms {
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+          incr inst_cleared
+        }
+      }
+      puts "eco: no access point for $name, the wires of $inst_cleared nets on [$inst getName] removed"
     }
     if {$cleared == 0} {
       utl::error FLW 30 "eco: DRT-1231 on pins whose nets have no wires to remove: [lmap {line name} $pins {set name}]"

@@ -48,3 +48,13 @@ set eco_slew_limit 304
 # probe of the ECO up to routing read -69.7 -> -43.5 ps (906 cells resized, 643 of them threshold
 # swaps), against the -11.1 ps that the clones had promised.
 set eco_repair_timing_options {-repair_tns 30 -skip_gate_cloning -skip_buffering -skip_pin_swap -skip_buffer_removal}
+
+# Nets on the memories' pins
+# R16's ECO routing stopped twice in its third iteration with DRT-1231, on
+# u_ldb.u_ram_3.u_macro/rdata_out[11] and then rdata_out[12], whose nets the ECO had not touched,
+# while the memory's read-data nets that the ECO rerouted as neighbours' nets raised none. The router
+# takes a pin into a window where the net's kept wires end on it and needs one of its access
+# points of this run in that window; the kept wires of a memory pin can end where this run has
+# none (as the router's source reads; the access points of R16's two runs were not compared). The
+# memories' 593 nets (832 pins) are routed again with the ECO's nets.
+set eco_reroute_masters {fakeregfile_64x64}
