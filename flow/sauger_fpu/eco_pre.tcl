@@ -22,7 +22,12 @@ set eco_reroute_violations 1
 # threshold swap, while flat timing, which sees the tiles' registers, read -3.4 ps on an rf_ input
 # (rf_add0_a[116] to operand[1652]_reg); the chains go before the rf_ input buffers, which keep
 # over 200 ps of setup, so the margin is now 8 ps.
-set eco_hold_margin 8
+# R17 placed chains for that 8 ps margin, and sign-off then read -0.1 ps at FF on
+# rf_add0_b[117] to operand[1909]_reg, which the ECO had read at 8 ps or more and left alone, and
+# 1.4 to 2.7 ps on four more endpoints (operand[1577], [611], [1645], u_ldb.request_entry[38]);
+# flat timing read -0.9 ps. The ECO's view of input hold is thus about 8 ps better than the final
+# layout's, so the margin is now 15 ps.
+set eco_hold_margin 15
 set eco_repair_design_options {-slew_margin 5 -cap_margin 5}
 # repair_design times its nets with its own wire estimate: in R13 it left place4479/Y at 338.8 ps
 # and place4483/Y at 330.6 ps, which the ECO's session read on the extracted routes as sign-off
