@@ -270,3 +270,24 @@ hard macros. Pictures are in this folder beside each record.
      - 0 (router)
      - n/a
      - n/a
+   * - R17
+     - tile, ``make signoff`` at ``ff3f52e`` in R16's build folder (``runs/r17_closure.rst``);
+       its ECO reran to an identical database
+     - sign-off (PASS), recorded
+     - +14.9
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 25,271
+     - n/a
+   * - R17
+     - top, same run; R16's stages to routing, the ECO (memories' nets rerouted) and after anew
+     - sign-off (FAIL: setup, hold), recorded
+     - -26.6
+     - -1,877
+     - -0.08
+     - 0
+     - 0
+     - 31,463
+     - 4,229

@@ -8,7 +8,7 @@ five flags and subnormals in hardware. It is eight copies of one hardened lane t
 feeders, issue and result-bus control, a 64-entry load-data buffer on four SRAM macros and an
 AHB-Lite register block for the gating policy and activity counters.
 
-![The routed top (R14): eight tiles (grey) in two rows around the feeder spine, memories (yellow), spine cells (blue), flops (red) and clock cells (green)](runs/r14_top_routed.png)
+![The finished top (R17): eight tiles (grey) in two rows around the feeder spine, memories (yellow), spine cells (blue), flops (red) and clock cells (green)](runs/r17_top_final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 review of the plan is `doc/design_review.rst`, and the notes for the core's integration team are
@@ -16,33 +16,34 @@ review of the plan is `doc/design_review.rst`, and the notes for the core's inte
 
 ## Targets
 
-Every figure below comes from run R14: `make signoff THREADS=14` in a clean clone of commit
-`a24ee32`, whose top ECO stage ran with the ECO files of `9a8d45e`, recorded in
-`runs/r14_closure.rst`, unless the row names another run. R13 is the run of release 1.0.
+Every figure below comes from run R17: `make signoff THREADS=14` at commit `ff3f52e` in the
+build folder of R16 (a clean clone's build, whose stages up to the top's routing R17 kept because
+their inputs had not changed), recorded in `runs/r17_closure.rst`, unless the row names another
+run. R13 is the run of release 1.0.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 1111 ps at SS, 5% OCV, 35 ps uncertainty; hold at FF | sign-off PASS: setup +14.9 ps, hold +6.7 ps (FF) | R14 |
-| Core clock, top | same | sign-off: setup -45.6 ps (192 endpoints, all from the issue ports; pending), hold +0.6 ps at FF, +5.7 ps at TT | R14 |
-| Port registers' clock | within 55.6 ps of the mean | tile 27.1 ps; top 39.8 ps at SS (R13: 89.1 ps before the clock-stage change) | R14 |
-| Tile and spine clock | within 30 ps at SS | tile registers 12.5 ps before the spine's at SS (5.4 ps at FF), mean arrivals on the routed parasitics | R14, `make flat-timing` |
-| Placed cells | about 210,000 | 233,752 routed: 8 x 25,271 tile cells and 31,584 top cells | R14, `scripts/check_targets.py` |
-| Tile cells | about 24,000 placed | 25,271 routed (24,106 at placement in R01) | R14 |
-| Top own cells | about 18,000 placed (limit 36,000) | 31,584 routed | R14 |
+| Core clock, tile | 1111 ps at SS, 5% OCV, 35 ps uncertainty; hold at FF | sign-off PASS: setup +14.9 ps, hold +6.7 ps (FF) | R17 |
+| Core clock, top | same | sign-off: setup -26.6 ps (210 endpoints, all from the issue ports; pending), hold -0.08 ps at FF on one `rf_` input (pending), +5.2 ps at TT | R17 |
+| Port registers' clock | within 55.6 ps of the mean | tile 27.1 ps (R14); top 36.2 ps at SS (R13: 89.1 ps before the clock-stage change) | R17 |
+| Tile and spine clock | within 30 ps at SS | tile registers 8.3 ps before the spine's at SS (0.4 ps at FF), mean arrivals on the routed parasitics | R17, `scripts/flat_timing.sh` |
+| Placed cells | about 210,000 | 233,631 routed: 8 x 25,271 tile cells and 31,463 top cells | R17, `scripts/check_targets.py` |
+| Tile cells | about 24,000 placed | 25,271 routed (24,106 at placement in R01) | R17 |
+| Top own cells | about 18,000 placed (limit 36,000) | 31,463 routed | R17 |
 | Tile starting utilization | 62% | 61.95% | R01 |
-| Tile outline | 2:1, pins on one long edge; at most 5,197.1 um2 | 102.384 x 50.760 um (5,197.0 um2), all pins north on M5 | R01, sign-off goals R14 |
-| Top outline | about 3:1; at most 62,270.7 um2 | 425.520 x 146.340 um (62,270.6 um2, 2.91:1) | R05, sign-off goals R14 |
+| Tile outline | 2:1, pins on one long edge; at most 5,197.1 um2 | 102.384 x 50.760 um (5,197.0 um2), all pins north on M5 | R01, sign-off goals R17 |
+| Top outline | about 3:1; at most 62,270.7 um2 | 425.520 x 146.340 um (62,270.6 um2, 2.91:1) | R05, sign-off goals R17 |
 | Channels between tiles | at most 10 um | 3.888 um | `scripts/check_floorplan_top.tcl` |
-| Sustained throughput | 4.0 results per cycle | 4.0 (`FIGURE results_per_cycle`) | sign-off bench, R14 |
-| Latency | FMA 5, add 3, accumulation spacing 2 | checked cycle-exactly by the bench | sign-off bench, R14 |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 100% | sign-off coverage, R14 |
-| Mutants | bars of the limits | tile 29 of 30, control 20 of 20; top 29 of 30, control 20 of 20 (with the clock-gate enable checker in an extra bench; by the main bench alone, which binds at a release, control 65% at the tile in R13's release run and 75% at the top in R14) | sign-off mutants, R14 |
-| Flops behind clock gates | at least 92% | 98.96% (17,350 of 17,533) | R14, `scripts/check_targets.py` on the routed netlists |
-| SLVT share | at most 35% | 2.93% over both levels (6,848 of 233,752) | R14, `scripts/check_targets.py` |
-| Idle power | at most 15% of full load | 7.27% (estimate): 6.89 of 94.78 mW at SS | R14, `scripts/power_activity.sh` on the routed tile and top with their SPEF |
-| Scalar power | at most 30% of full load | 16.26% (estimate): 15.41 of 94.78 mW at SS | same |
-| Static IR drop | 3% per rail (top 2%, tile 1%) | tile VDD 0.26%, VSS 0.23%; top VDD 1.34%, VSS 1.44% | R14 |
-| Scan | full scan, chains by location | tile 1 chain of 1,714; top 9 chains, 17,533 flops; every chain shifts in simulation of the finished top | R14, `scripts/check_scan.sh` |
+| Sustained throughput | 4.0 results per cycle | 4.0 (`FIGURE results_per_cycle`) | sign-off bench, R17 |
+| Latency | FMA 5, add 3, accumulation spacing 2 | checked cycle-exactly by the bench | sign-off bench, R17 |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 100% | sign-off coverage, R17 |
+| Mutants | bars of the limits | tile pass (29 of 30 and control 20 of 20 in R16); top 29 of 30, control 20 of 20 (with the clock-gate enable checker in an extra bench; by the main bench alone, which binds at a release, control 60% at the tile and 75% at the top in R17) | sign-off mutants, R17 |
+| Flops behind clock gates | at least 92% | 98.96% (17,350 of 17,533) | R17, `scripts/check_targets.py` on the routed netlists |
+| SLVT share | at most 35% | 2.92% over both levels (6,820 of 233,631) | R17, `scripts/check_targets.py` |
+| Idle power | at most 15% of full load | 7.25% (estimate): 6.87 of 94.73 mW at SS | R17, `scripts/power_activity.sh` on the routed tile and top with their SPEF |
+| Scalar power | at most 30% of full load | 16.24% (estimate): 15.39 of 94.73 mW at SS | same |
+| Static IR drop | 3% per rail (top 2%, tile 1%) | tile VDD 0.26%, VSS 0.23% (R14); top VDD 1.34%, VSS 1.44% | R17 |
+| Scan | full scan, chains by location | tile 1 chain of 1,714; top 9 chains, 17,533 flops; every chain shifts in simulation of the finished top | R17, `scripts/check_scan.sh` |
 
 Figures on placement parasitics are estimates, and so is any figure that rests on the SRAM
 macro's typical-only timing view. The power figures come from gate-level simulation of the bench's
@@ -54,66 +55,66 @@ is given beside them and not counted; their view is typical only, so the ratios 
 ## Status and release 1.0
 
 The design is **not signed off**. Release 1.0 is commit `a5a778d` (tag `v1.0`), made by run R13
-(`runs/r13_release.rst`). The latest full run is R14 (`runs/r14_closure.rst`): `make signoff`
-from a clean clone of `a24ee32`, with the top's ECO stage of `9a8d45e`, 4 hours 39 minutes on 14
-threads:
+(`runs/r13_release.rst`). The latest full run is R17 (`runs/r17_closure.rst`): `make signoff
+THREADS=14` at `ff3f52e` in R16's build folder, 2 hours 8 minutes, in which the tile's ECO ran
+again to an identical database and the top ran from its ECO on (its earlier stages, R16's, had
+unchanged inputs):
 
 - `sauger_tile`: **SIGNOFF PASS**, 26 checks passed (setup +14.9 ps at SS, hold +6.7 ps at FF).
-- `sauger_fpu`: setup -45.6 ps at SS on 192 endpoints from the issue ports, on the pending list;
-  hold (+0.6 ps at FF), port skew (39.8 ps, bar 55.6 ps) and signal slews (worst 296.8 ps) now
-  pass, so their pending rows have gone. The whole run read **SIGNOFF FAIL** because those three
-  rows were still listed with nothing under them; a run of the slack, clock and electrical checks
-  with the rows removed (own `--out`) read slack OPEN, clocks and electrical PASS.
+- `sauger_fpu`: **SIGNOFF FAIL**, 27 checks passed; slack fails with setup -26.6 ps at SS on 210
+  endpoints from the issue ports (R14: -45.6 ps) and hold -0.08 ps at FF on one `rf_` input; both
+  are on the pending list. Port skew 36.2 ps (bar 55.6 ps), slews (worst 304.1 ps), IR drop, DRC,
+  LVS, clocks and mutants pass.
 - Own checks: scan shift, four-state reset, targets and power ratios pass; flat timing fails:
-  top setup -33.6 ps, the crossing from the issue control into the tiles -7.7 ps at SS, and top
-  hold -3.4 ps at FF on an `rf_` input (the tile +17.1 ps and +6.7 ps).
-- `signoff run --release` and `make handoff` were not run on R14; the hand-off of record is R13's.
+  top setup -21.1 ps, the crossing from the issue control into the tiles -11.3 ps at SS, and top
+  hold -0.9 ps at FF (the tile +17.1 ps and +6.7 ps).
+- `signoff run --release` and `make handoff` were not run on R17; the hand-off of record is R13's.
 
-R16 (`runs/r16_closure.rst`), `make signoff` from a clean clone of `f399f48` with the top's route
-stage of `a4cdb2c`, was ended by the session's stop in the top's ECO, so the figures above stay
-R14's. Its tile signed off PASS again (setup +14.9 ps, hold +6.7 ps). The top's route stage, which
-now repairs on incremental global routes, read -52.8 ps on its extraction (R14: -64.5 ps) and the
-ECO's sizing-only repair -37.2 ps on its estimate; the ECO's detailed router then stopped twice
-with DRT-1231 on pins of the east memory, and each retry began a full detailed route.
+R16 (`runs/r16_closure.rst`), a clean clone's `make signoff` of `f399f48` with the route stage of
+`a4cdb2c`, was ended by the session's stop in the top's ECO, whose detailed router had stopped
+twice with DRT-1231 on the east memory's pins. R17's ECO routes the memories' nets again with its
+own (`ff3f52e`) and ran without DRT-1231.
 
-Against R13: port skew 89.1 -> 39.8 ps (the clock stage delays early ungated port registers after
-legalization, `afa394e`), hold -4.8 -> +0.6 ps (the ECO places a hold chain before an earlier pin
-of the hold path where the register's own setup cannot take it), 2 slews -> 0 (the ECO sizes up
-outputs over 304 ps on the routed parasitics), setup -48.1 -> -45.6 ps on 391 -> 192 endpoints
-(fanout cap 32 at placement and setup repair in the ECO).
+Against R13 (R14's changes): port skew 89.1 -> 39.8 ps (the clock stage delays early ungated port
+registers after legalization, `afa394e`), hold -4.8 -> +0.6 ps (the ECO places a hold chain before
+an earlier pin of the hold path where the register's own setup cannot take it), 2 slews -> 0 (the
+ECO sizes up outputs over 304 ps on the routed parasitics), setup -48.1 -> -45.6 ps on 391 -> 192
+endpoints (fanout cap 32 at placement and setup repair in the ECO). Against R14 (R16's and R17's
+changes): setup -45.6 -> -26.6 ps (repair on incremental global routes at the route stage, setup
+repair by sizing and threshold swaps alone in the ECO), port skew 39.8 -> 36.2 ps, hold +0.6 ->
+-0.08 ps at FF.
 
 ## Open items
 
-- `signoff/pending` lists the one item that the sign-off command finds unmet at the top: setup on
-  the issue ports (-45.6 ps at SS, R14). The worst paths run from the port through the select
-  decode and its buffer tree to the AND-OR mux of the operand feeder; the derates on the reference
-  register's and the capture lane's clock paths (about 470 ps each at SS) take about 47 ps of each.
-  In R14 the ECO's setup repair read -11.1 ps on its estimate and -89.2 ps once routed, because its
-  clones were timed without parasitics; the finish's threshold swap brought it to -45.4 ps. The
-  ECO now repairs by sizing and threshold swaps alone (`c53db81`; on R14's routing a probe read
-  -43.5 ps before the swap); trial R15, which was to route and sign it off, was stopped unfinished. With `mean_clock_arrival`, which
-  `signoff help timing` offers as the same budget given as a number, R10b's layout read -21.5 ps
-  instead of -49.7 ps in an analysis run; it is not used, because it would change what the budget
-  measures without a review of the plan.
-- The top's route stage repairs on incremental global routes since `a4cdb2c`: on R14's clock-tree
-  database the fresh routes after a non-incremental repair had given back 39 of its 66 ps, and in
-  R16 the extraction read -52.8 ps instead of -64.5 ps. The global routes' estimate still reads
-  about 30 to 40 ps better than the extraction on the issue paths (input wires from the north pins
-  and clock latency), which the stage's setup margin of 25 ps does not cover.
-- The top's ECO in R16 met DRT-1231 on the east memory's `rdata_out[11]` and `rdata_out[12]`, pins
-  that no ECO edit names; each retry reruns the whole detailed route (about an hour), so the ECO
-  did not end within the session. The cells beside those pins were not examined.
-- Flat timing (R14): the crossing from `fma_op_e1` into the tiles at -7.7 ps (R13: +2.3 ps), and
-  top hold -3.4 ps at FF on an `rf_` input, where sign-off, with another reference register for
-  the port budget, read +0.6 ps; the ECO's hold margin is now 8 ps (`c53db81`), not yet run
-  through a whole `make signoff`.
+- `signoff/pending` lists what the sign-off command finds unmet at the top. Setup on the issue
+  ports (-26.6 ps at SS, R17): the worst paths run from the port through the select decode and
+  its buffer tree to the AND-OR mux of the operand feeder, SLVT throughout after the finish's
+  threshold swap; the common clock path from the port to the tree's first branch (about 200 ps)
+  gets no reconvergence credit under the port budget's reference pin, so about 25 ps of each such
+  path is derate on a shared path. Tried: the fanout cap of 32 at placement (R14), repair on
+  incremental global routes at the route stage (R16), setup repair by sizing and threshold swaps
+  alone in the ECO and the finish's threshold swap (R17), and, as a probe, useful skew at the
+  lane gates, which moved the mean clock arrival with the delayed registers and lost worst slack.
+  With `mean_clock_arrival`, which `signoff help timing` offers as the same budget given as a
+  number, R10b's layout read -21.5 ps instead of -49.7 ps in an analysis run; it is not used,
+  because it would change what the budget measures without a review of the plan.
+- Hold at FF (-0.08 ps, R17) on `rf_add0_b[117]` to `operand[1909]_reg`, which the ECO's view had
+  read at 8 ps or more: the ECO's hold margin is 15 ps from `9c4adff`, not yet through a whole run.
+- The ECO's estimate and the routed extraction still differ: R17's repair read -37.2 ps on its
+  estimate and -52.0 ps once its 7,840 changed and neighbouring nets were routed again. The global
+  routes' estimate at the route stage reads about 30 to 40 ps better than the extraction on the
+  issue paths (input wires from the north pins and clock latency).
+- The ECO reroutes the memories' nets since `ff3f52e` because of R16's DRT-1231 on two memory pins
+  whose nets it had not touched; R17 ran without the error, which one run does not prove gone.
+- Flat timing (R17): the crossing from `fma_op_e1` into the tiles at -11.3 ps (R14 -7.7 ps), top
+  setup -21.1 ps and top hold -0.9 ps at FF; the crossing was not examined in R17.
 - At a release only the main bench counts for the mutants, and there the tile's control mutants
   stand at 13 of 20 (65%, bar 70%, R13): the clock-gate enable checker reaches into the design,
   which the main bench may not do, so it runs in an extra bench, which counts for the normal
   sign-off (20 of 20) but not at a release. Read from the RTL, the seven survivors change only
   when internal stage registers load, which reaches no output; the command's proof did not settle
   them within its time.
-- The top's own cell count (31,584 routed) is far above the plan's 18,000.
+- The top's own cell count (31,463 routed, R17) is far above the plan's 18,000.
 - The design review lists the select change (row 21); the RTL changed after the freeze at
   `c06a996` only there.
 - Own checks (`scripts/`) and how each was seen to fail: `check_scan.sh` (a rewired SI, a tied
@@ -172,7 +173,8 @@ and the own checks 37 minutes beside the top's sign-off. R14 took 4 hours 39 min
 routing 104 minutes and its ECO, which now repairs setup and routes again the nets of every cell
 that it changed and of their neighbours, 87. In R16 the top's routing took 97 minutes, and its ECO
 had run over three hours when the session's stop ended it (two DRT-1231 retries, each a full
-detailed route).
+detailed route). In R17 the top's ECO took 83 minutes (79 of them detailed routing, peak 27.4 GB),
+its finish 4 and its sign-off 22.
 The sign-off configurations name `build/`, so the target
 signs off only with the default `BUILD_DIR`.
 
