@@ -161,3 +161,32 @@ Picture
 
 ``r17_top_final.png`` is the finished top (``7_finish.def``), drawn by
 ``scripts/layout_picture.py``.
+
+Hand-off (``make handoff``)
+---------------------------
+
+``make handoff THREADS=4 HANDOFF_RUN=R17`` ran at 15:26 in a clone at ``ff3f52e`` whose
+``build`` was R17's build folder, while R18's ECO ran there (it had not yet reached the files that
+the hand-off reads). The top's databases are R17's, judged by R17's sign-off; the tile's are the
+same databases that R16 and R17 built, judged by the tile's sign-off that R18 ran at 14:28 UTC
+(PASS), since R18's run replaced R17's tile report. ``build/handoff/summary.txt``:
+
+.. code-block:: text
+
+   sauger_tile handoff PASS: 18 files, verdict of its sign-off PASS
+   sauger_fpu typical Liberty OPEN: flow/sauger_fpu/settings.tcl gives the tiles and the memories no typical view
+   sauger_fpu handoff PASS: 14 files, verdict of its sign-off FAIL
+
+The top's read-back timed setup -26.6 ps at SS and hold -0.1 ps at FF, as sign-off did. Its port
+groups at SS, the block's own timing against its SS Liberty model (ps):
+
+.. code-block:: text
+
+   group           ports   own setup  no derate      model    own hold  no derate      model
+   iss_input          96       -26.6       41.2       -3.8        11.8       65.1       54.9
+   ld_input          271        -0.6       66.5       30.5        45.6      102.8       87.2
+   rf_input         2560       128.1      189.1      153.7        11.0       66.1       52.3
+   res_output       1216       112.5      134.5      135.1       139.1      146.9      150.3
+
+The release 1.0 views (R13) stay the ones that ``doc/integration.rst`` describes; R17's are not a
+release.
