@@ -190,3 +190,20 @@ groups at SS, the block's own timing against its SS Liberty model (ps):
 
 The release 1.0 views (R13) stay the ones that ``doc/integration.rst`` describes; R17's are not a
 release.
+
+Release bars at the tile (``signoff run --release``)
+----------------------------------------------------
+
+``signoff run signoff/sauger_tile.toml --release -j 4 --out build/signoff_release/sauger_tile``
+on the same tile databases (clone at ``ff3f52e``, 15:39 to 16:04):
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 961 s
+           fail control: 65 % (at least 70), 13 of 20 caught (1 others proved equivalent)
+   SIGNOFF FAIL sauger_tile (not signed off): 26 passed; failed: mutants
+
+As in R13: at a release only the design's own bench counts, and without the clock-gate enable
+checker, which runs in an extra bench, seven control mutants on stage clock-gate enables survive
+(for example ``'!gate_en' stuck at 0`` in ``u_add_odd.u_gate_a2.enable``). The release run of the
+top was not made; its slack fails anyway.

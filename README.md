@@ -68,7 +68,7 @@ unchanged inputs):
 - Own checks: scan shift, four-state reset, targets and power ratios pass; flat timing fails:
   top setup -21.1 ps, the crossing from the issue control into the tiles -11.3 ps at SS, and top
   hold -0.9 ps at FF (the tile +17.1 ps and +6.7 ps).
-- `make handoff` on R17's databases wrote and read back every view (tile 18 files, top 14; the top's read-back timed -26.6 ps and -0.1 ps, as sign-off did); release 1.0's views stay R13's. `signoff run --release` was not run on R17.
+- `make handoff` on R17's databases wrote and read back every view (tile 18 files, top 14; the top's read-back timed -26.6 ps and -0.1 ps, as sign-off did); release 1.0's views stay R13's. `signoff run --release` on the tile fails only the control-mutant bar (13 of 20 by the main bench, bar 70%), as in R13; it was not run at the top.
 
 R16 (`runs/r16_closure.rst`), a clean clone's `make signoff` of `f399f48` with the route stage of
 `a4cdb2c`, was ended by the session's stop in the top's ECO, whose detailed router had stopped
