@@ -291,3 +291,14 @@ hard macros. Pictures are in this folder beside each record.
      - 0
      - 31,463
      - 4,229
+   * - R18
+     - top, ``make signoff`` at ``9c4adff`` (ECO hold margin 15 ps) in R17's build folder
+       (``runs/r18_hold_margin.rst``)
+     - ECO routing stopped unconverged (DRT-1231 retry, then 5,925 violations for 15 iterations)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,925 (router)
+     - n/a
+     - n/a
