@@ -29,4 +29,4 @@ What R18 shows: a margin of 15 ps puts 531 delay cells into the spine, whose nei
 (67,014 pins) the ECO routes again, and the routing of the crowded spine then neither stays free of
 DRT-1231 nor converges. The hold miss of R17 (-0.08 ps on one endpoint) needs a fix that touches
 few cells, such as a margin that counts the reference register's move, or chains only where the
-final layout misses; the margin stays 15 ps in the flow until that is decided.
+final layout misses; the margin is back at 8 ps in the flow (the commit after this record).

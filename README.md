@@ -99,7 +99,7 @@ repair by sizing and threshold swaps alone in the ECO), port skew 39.8 -> 36.2 p
   number, R10b's layout read -21.5 ps instead of -49.7 ps in an analysis run; it is not used,
   because it would change what the budget measures without a review of the plan.
 - Hold at FF (-0.08 ps, R17) on `rf_add0_b[117]` to `operand[1909]_reg`, which the ECO's view had
-  read at 8 ps or more. The ECO's hold margin is 15 ps from `9c4adff`; in R18
+  read at 8 ps or more. The ECO's hold margin was 15 ps in `9c4adff` and is back at 8 ps; in R18
   (`runs/r18_hold_margin.rst`) it put in 531 delay cells, the ECO rerouted 67,014 neighbouring
   pins' nets, and its routing met DRT-1231 on a scan input and then stayed at 5,925 violations, so
   R18 was stopped. A hold fix that touches fewer cells is open.
