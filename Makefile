@@ -113,11 +113,24 @@ $(BUILD_DIR)/%/6_eco.odb: $(BUILD_DIR)/%/6_eco.inputs
 
 $(foreach level,$(LEVELS),$(eval eco-$(level): $(BUILD_DIR)/$(level)/6_eco.odb))
 
+# 6c Wire ECO
+# The setup paths' long wires routed again on the upper layers (flow/layers.tcl), at the levels in
+# LAYERS_LEVELS (make layers-LEVEL).
+LAYERS_LEVELS ?= sauger_fpu
+$(BUILD_DIR)/%/6_layers.inputs: $(BUILD_DIR)/%/6_eco.odb FORCE
+	$(call record_inputs,$(call openroad_files,$*) flow/layers.tcl $(wildcard flow/$*/layers*.tcl) $<)
+
+$(BUILD_DIR)/%/6_layers.odb: $(BUILD_DIR)/%/6_layers.inputs
+	$(call run_stage,$(OPENROAD) flow/layers.tcl,6_layers)
+
+$(foreach level,$(LAYERS_LEVELS),$(eval layers-$(level): $(BUILD_DIR)/$(level)/6_layers.odb))
+
 # 7 Finishing
-# Both levels finish from their timing ECO, which keeps the routed database as it is when nothing
-# is left to mend. FINISH_SOURCE=6_route finishes straight from the routing.
+# Each level finishes from its timing ECO, which keeps the routed database as it is when nothing
+# is left to mend, or from its wire ECO where it has one. FINISH_SOURCE=6_route finishes straight
+# from the routing.
 FINISH_SOURCE ?= 6_eco
-finish_source = $(FINISH_SOURCE)
+finish_source = $(if $(and $(filter 6_eco,$(FINISH_SOURCE)),$(filter $(1),$(LAYERS_LEVELS))),6_layers,$(FINISH_SOURCE))
 
 .SECONDEXPANSION:
 $(BUILD_DIR)/%/7_finish.inputs: $(BUILD_DIR)/%/$$(call finish_source,$$*).odb FORCE
@@ -203,7 +216,7 @@ check-power-sources: $(BUILD_DIR)/sauger_fpu/3_pdn.odb
 
 ci-tile: check-floorplan-sauger_tile
 
-.PHONY: FORCE ci-tile flat-timing power-sources check-power-sources check-scan-sauger_tile check-scan-sauger_fpu $(foreach stage,synth floorplan pdn place cts route finish views check-floorplan clean,$(addprefix $(stage)-,$(LEVELS)))
+.PHONY: FORCE ci-tile $(addprefix layers-,$(LAYERS_LEVELS)) flat-timing power-sources check-power-sources check-scan-sauger_tile check-scan-sauger_fpu $(foreach stage,synth floorplan pdn place cts route finish views check-floorplan clean,$(addprefix $(stage)-,$(LEVELS)))
 .SECONDARY:
 FORCE:
 

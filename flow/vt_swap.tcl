@@ -161,3 +161,98 @@ proc vt_swap {} {
   }
   return [dict size $swapped]
 }
+
+# Hold swap
+# A threshold swap moves no wire, so a hold miss that the routed layout leaves can be mended by
+# swapping cells of its hold path to a slower flavour: RVT, or LVT where the RVT twin is barred
+# (dont_use). R17's sign-off read -0.08 ps at FF on rf_add0_b[117] to operand[1909]_reg, whose
+# path ran through an LVT input buffer and three LVT AND-OR cells; the ECO's delay cells had been
+# placed for a view about 8 ps kinder than the final layout's.
+#
+# The caller sets:
+#   vt_hold_target       hold slack in ps at the fast corner that each endpoint is taken to
+#   vt_hold_setup_floor  setup slack in ps at the slow corner that a swapped cell's output pin keeps
+#   vt_hold_paths        endpoints at most
+# Cells are tried in the order of their setup slack, the largest first, so that the input buffers
+# of the early rf_ paths go before the AND-OR cells that the late issue paths share. A swap that
+# takes the output pin under the floor, or the level's worst setup slack down, is undone at once.
+proc vt_slow_master {master} {
+  global dont_use
+  set name [$master getName]
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $name -> base flavour]} {
+    return ""
+  }
+  foreach slower [expr {$flavour eq "SL" ? {R L} : {R}}] {
+    set candidate ${base}_ASAP7_75t_$slower
+    set barred 0
+    foreach pattern $dont_use {
+      if {[string match $pattern $candidate]} {
+        set barred 1
+      }
+    }
+    if {$barred} continue
+    set other [[ord::get_db] findMaster $candidate]
+    if {$other ne "NULL"} {
+      return $other
+    }
+  }
+  return ""
+}
+
+proc vt_hold_swap {} {
+  global vt_hold_target vt_hold_setup_floor vt_hold_paths
+  set start_setup [vt_worst_ps max slow]
+  set start_hold [vt_worst_ps min fast]
+  set ends {}
+  foreach path [vt_paths min fast $vt_hold_paths $vt_hold_target] {
+    lappend ends [get_property $path endpoint]
+  }
+  set swaps 0
+  set mended 0
+  set left {}
+  foreach pin $ends {
+    set name [get_full_name $pin]
+    set path [lindex [find_timing_paths -path_delay min -corner fast -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$path eq ""} continue
+    set slack [vt_slack_ps $path]
+    if {$slack >= $vt_hold_target} continue
+    set candidates {}
+    foreach inst [vt_path_insts $path] {
+      if {![vt_eligible $inst] || [vt_slow_master [$inst getMaster]] eq ""} continue
+      set output [sta::find_pin [$inst getName]/Y]
+      if {$output eq "NULL" || $output eq ""} continue
+      set setup [get_property $output slack_max]
+      if {$setup eq "INF" || $setup eq ""} continue
+      lappend candidates [list $inst $output $setup]
+    }
+    foreach candidate [lsort -real -decreasing -index 2 $candidates] {
+      lassign $candidate inst output setup
+      set master [$inst getMaster]
+      $inst swapMaster [vt_slow_master $master]
+      set new_setup [get_property $output slack_max]
+      if {$new_setup < $vt_hold_setup_floor || [vt_worst_ps max slow] < $start_setup - 0.01} {
+        $inst swapMaster $master
+        continue
+      }
+      incr swaps
+      puts [format "vt hold: %s %s -> %s, setup at its output %.1f -> %.1f ps" [$inst getName] [$master getName] \
+        [[$inst getMaster] getName] $setup $new_setup]
+      set path [lindex [find_timing_paths -path_delay min -corner fast -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
+      set slack [vt_slack_ps $path]
+      if {$slack >= $vt_hold_target} break
+    }
+    if {$slack >= $vt_hold_target} {
+      incr mended
+    } else {
+      lappend left [format "%s %.2f ps" $name $slack]
+    }
+  }
+  set end_setup [vt_worst_ps max slow]
+  set end_hold [vt_worst_ps min fast]
+  puts [format "vt hold: %d endpoints under %.1f ps at fast, %d cells swapped to a slower flavour, %d endpoints mended, %d left; hold %.2f -> %.2f ps, setup %.2f -> %.2f ps" \
+    [llength $ends] $vt_hold_target $swaps $mended [llength $left] $start_hold $end_hold $start_setup $end_setup]
+  foreach line $left {
+    puts "vt hold: left $line"
+  }
+  return $swaps
+}

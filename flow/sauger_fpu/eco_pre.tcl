@@ -22,13 +22,6 @@ set eco_reroute_violations 1
 # threshold swap, while flat timing, which sees the tiles' registers, read -3.4 ps on an rf_ input
 # (rf_add0_a[116] to operand[1652]_reg); the chains go before the rf_ input buffers, which keep
 # over 200 ps of setup, so the margin is now 8 ps.
-# R17 placed chains for that 8 ps margin, and sign-off then read -0.1 ps at FF on
-# rf_add0_b[117] to operand[1909]_reg, which the ECO had read at 8 ps or more and left alone, and
-# 1.4 to 2.7 ps on four more endpoints (operand[1577], [611], [1645], u_ldb.request_entry[38]);
-# flat timing read -0.9 ps. The ECO's view of input hold is thus about 8 ps better than the final
-# layout's. R18 tried 15 ps: 531 delay cells, 67,014 neighbouring pins' nets routed again, and a
-# routing that met DRT-1231 on a scan input and then stayed at 5,925 violations. The margin is back
-# at 8 ps, with which R17's ECO routed clean; R17's one hold miss stays open.
 set eco_hold_margin 8
 set eco_repair_design_options {-slew_margin 5 -cap_margin 5}
 # repair_design times its nets with its own wire estimate: in R13 it left place4479/Y at 338.8 ps

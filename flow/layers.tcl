@@ -1,0 +1,162 @@
+# Wire ECO on the routed database: the setup paths' long wires routed again on the upper layers
+# The timing ECO (flow/eco.tcl) sizes cells and adds delay cells, and leaves every other wire where
+# the route stage put it. R17's worst paths at the top ran 79 um of a select net (net4784, 99 um
+# across) on M2, whose resistance is about four times M6's, and its wire took 71.8 ps of the
+# path's 1.51 ns; 284 nets on the paths under 10 ps had wires of 6 ps or more. Here each such net
+# loses its wires and is routed again within the clock layers (M4 to M7 at the top): the global
+# router gives a clock-type net without register clock pins the clock layers, so the selected nets
+# are typed CLOCK for their global routes and SIGNAL again before the detailed router runs.
+#
+# The level sets in flow/LEVEL/layers_pre.tcl:
+#   layers_slack  setup slack in ps at the slow corner under which an endpoint's path is read
+#   layers_wire   wire delay in ps, driver output to load input, from which a net on such a path
+#                 is routed again on the upper layers
+# Without layers_slack, or with no net selected, the database and its parasitics pass unchanged.
+source flow/open.tcl
+read_db $build/6_eco.odb
+set ::clock_tree_built 1
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set layers_slack ""
+set layers_wire 6.0
+set layers_end_iter 64
+set layers_access_retries 3
+hook layers_pre
+
+# Parasitics first, as in flow/eco.tcl: the port budgets' reference register is picked when the
+# SDC is read.
+set spef $build/6_eco.spef
+if {![file exists $spef]} {
+  utl::error FLW 80 "layers: no parasitics $spef"
+}
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+read_constraints
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+report_worst_slack -max
+report_worst_slack -min
+
+set block [ord::get_db_block]
+set selected [dict create]
+if {$layers_slack ne ""} {
+  set paths [find_timing_paths -path_delay max -corner [lindex $corners 0] -group_path_count 20000 \
+    -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$layers_slack * 1e-12}]] -sort_by_slack]
+  foreach path $paths {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne ""} {
+        lassign $previous previous_pin previous_arrival
+        if {[get_property $previous_pin direction] eq "output" && [get_property $pin direction] eq "input" &&
+            1e12 * ($arrival - $previous_arrival) >= $layers_wire} {
+          set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+          if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
+            dict set selected [$net getName] $net
+          }
+        }
+      }
+      set previous [list $pin $arrival]
+    }
+  }
+  puts "layers: [llength $paths] endpoints under $layers_slack ps at [lindex $corners 0], [dict size $selected] nets with a wire of $layers_wire ps or more"
+}
+
+if {[dict size $selected]} {
+  global_route -start_incremental
+  dict for {name net} $selected {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net setSigType CLOCK
+  }
+  global_route -end_incremental -congestion_report_file $build/reports/6_layers_congestion.rpt -allow_congestion
+  dict for {name net} $selected {
+    $net setSigType SIGNAL
+  }
+  # Guides of the selected nets below the clock layers, pin access aside, would mean that the
+  # global router gave them no upper-layer route.
+  set lowest [[[ord::get_db_tech] findLayer [lindex [split $clock_layers -] 0]] getRoutingLevel]
+  set low 0
+  dict for {name net} $selected {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[[$guide getLayer] getRoutingLevel] < $lowest && max([$box dx], [$box dy]) > 2 * [$block getGCellTileSize]} {
+        incr low
+        break
+      }
+    }
+  }
+  puts "layers: $low of [dict size $selected] nets keep a guide of more than two routing cells below [lindex [split $clock_layers -] 0]"
+
+  # Detailed routing, with the timing ECO's answer to DRT-1231: the named pins' nets lose their
+  # wires and the router runs again along the global routes.
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/reports/6_layers_drc.rpt -droute_end_iter $layers_end_iter -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt >= $layers_access_retries} {
+      utl::error FLW 81 "layers: detailed routing stopped ($message) after $attempt retries"
+    }
+    set cleared 0
+    foreach {line name} $pins {
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 82 "layers: no instance for the pin $name that DRT-1231 names"
+      }
+      set iterms [expr {[[$inst getMaster] isBlock] ? [$inst getITerms] : [list [$inst findITerm [string range $name [expr {$slash + 1}] end]]]}]
+      foreach iterm $iterms {
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+      puts "layers: no access point for $name, the wires of its nets removed"
+    }
+    if {$cleared == 0} {
+      utl::error FLW 83 "layers: DRT-1231 on pins whose nets have no wires to remove"
+    }
+  }
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    write_db $build/6_layers_unclean.odb
+    utl::error FLW 84 "layers: routing left $violations violations, see $build/reports/6_layers_drc.rpt"
+  }
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted]} {
+    utl::error FLW 85 "layers: [llength $unrouted] signal nets have no wires, first [lrange $unrouted 0 4]"
+  }
+  global_connect
+  write_db $build/6_layers.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/6_layers.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build/6_layers.spef
+  }
+} else {
+  puts "layers: no net selected, the database and its parasitics pass unchanged"
+  write_db $build/6_layers.odb
+  file copy -force $spef $build/6_layers.spef
+}
+
+report_checks -path_delay max -corner [lindex $corners 0] -group_path_count 20 -format full_clock_expanded > $build/reports/6_layers_setup.rpt
+report_checks -path_delay min -corner [lindex $corners end] -group_path_count 20 -format full_clock_expanded > $build/reports/6_layers_hold.rpt
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
