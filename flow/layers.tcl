@@ -44,6 +44,8 @@ set selected [dict create]
 if {$layers_slack ne ""} {
   set paths [find_timing_paths -path_delay max -corner [lindex $corners 0] -group_path_count 20000 \
     -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$layers_slack * 1e-12}]] -sort_by_slack]
+  # Arrivals come in the session's time unit, as slack_max goes in.
+  set wire_limit [sta::time_sta_ui [expr {$layers_wire * 1e-12}]]
   foreach path $paths {
     set previous ""
     foreach point [get_property $path points] {
@@ -52,7 +54,7 @@ if {$layers_slack ne ""} {
       if {$previous ne ""} {
         lassign $previous previous_pin previous_arrival
         if {[get_property $previous_pin direction] eq "output" && [get_property $pin direction] eq "input" &&
-            1e12 * ($arrival - $previous_arrival) >= $layers_wire} {
+            $arrival - $previous_arrival >= $wire_limit} {
           set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
           if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
             dict set selected [$net getName] $net
