@@ -67,32 +67,41 @@ if {$layers_slack ne ""} {
   puts "layers: [llength $paths] endpoints under $layers_slack ps at [lindex $corners 0], [dict size $selected] nets with a wire of $layers_wire ps or more"
 }
 
+# Global routes
+# An incremental global route (-start_incremental, -end_incremental) in a session that reads the
+# routed database routes no net whose wires were only removed: R19 ran so, the router's
+# "rerouting 0 nets" left the 284 nets their old guides (net4784 came back with 86 um on M2), and
+# the nets' new detailed routes took the worst slack from -53.8 to -60.1 ps. A plain global_route
+# routes every net that has pins and no wires and leaves the others alone; in a probe on R17's ECO
+# database it routed seven of these nets in 3 seconds, net4784 then 99 um on M6 and none below M4.
 if {[dict size $selected]} {
-  global_route -start_incremental
   dict for {name net} $selected {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     $net setSigType CLOCK
   }
-  global_route -end_incremental -congestion_report_file $build/reports/6_layers_congestion.rpt -allow_congestion
+  global_route -congestion_report_file $build/reports/6_layers_congestion.rpt -allow_congestion -verbose
   dict for {name net} $selected {
     $net setSigType SIGNAL
   }
   # Guides of the selected nets below the clock layers, pin access aside, would mean that the
-  # global router gave them no upper-layer route.
+  # global router gave them no upper-layer route. Guides at a pin span up to three routing cells.
   set lowest [[[ord::get_db_tech] findLayer [lindex [split $clock_layers -] 0]] getRoutingLevel]
   set low 0
   dict for {name net} $selected {
     foreach guide [$net getGuides] {
       set box [$guide getBox]
-      if {[[$guide getLayer] getRoutingLevel] < $lowest && max([$box dx], [$box dy]) > 2 * [$block getGCellTileSize]} {
+      if {[[$guide getLayer] getRoutingLevel] < $lowest && max([$box dx], [$box dy]) > 3 * [$block getGCellTileSize]} {
         incr low
         break
       }
     }
   }
-  puts "layers: $low of [dict size $selected] nets keep a guide of more than two routing cells below [lindex [split $clock_layers -] 0]"
+  puts "layers: $low of [dict size $selected] nets keep a guide of more than three routing cells below [lindex [split $clock_layers -] 0]"
+  if {$low > [dict size $selected] / 4} {
+    utl::error FLW 86 "layers: $low of [dict size $selected] selected nets kept guides below the clock layers; the global router did not move them up"
+  }
 
   # Detailed routing, with the timing ECO's answer to DRT-1231: the named pins' nets lose their
   # wires and the router runs again along the global routes.

@@ -148,6 +148,8 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms
     make eco-LEVEL                    timing ECO on the routed database (delay cells for hold,
                                       repair_design and, at the top, repair_timing on the routed
                                       parasitics); a clean routing passes through untouched
+    make layers-sauger_fpu            wire ECO at the top: the nets with the longest wires on the
+                                      setup paths near or under zero routed again on M4 to M7
     make check-scan-sauger_fpu        shift through all nine chains of the finished top
     make flat-timing                  flat timing of the top with every tile inside
     make power-sources                the top's bump feed points for sign-off (after a grid change)
@@ -157,8 +159,10 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms
 
 Each stage writes a checkpoint under `build/LEVEL/` and reruns only when the content of its
 inputs changes. `THREADS` sets the thread count (default 4), and `VIEW_SOURCE` the tile
-checkpoint that its views are written from (default `7_finish`). Both levels finish from their
-timing ECO (`FINISH_SOURCE=6_route` skips it). The ECO's router revisits the whole top even for
+checkpoint that its views are written from (default `7_finish`). The tile finishes from its
+timing ECO and the top from its wire ECO (`6_layers`, which starts from the timing ECO;
+`FINISH_SOURCE=6_route` skips both). The finish swaps cells of the slowest setup paths to SLVT
+and then cells of the last hold misses to a slower flavour, neither of which moves a wire. The ECO's router revisits the whole top even for
 a few cells (about 70 minutes on 12 threads in R11), so the top's ECO acts only on real misses.
 
 `make signoff` is the release run. It builds the tile to GDS and its views, then the top to GDS,
