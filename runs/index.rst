@@ -302,3 +302,14 @@ hard macros. Pictures are in this folder beside each record.
      - 5,925 (router)
      - n/a
      - n/a
+   * - R19
+     - top, ``make signoff`` at ``114d37d`` (wire ECO with an incremental global route; hold
+       swap in the finish) in R17's build folder (``runs/r19_wire_eco.rst``)
+     - finish; sign-off's timing reports, stopped before its report
+     - -33.8
+     - n/a
+     - +3.8
+     - 0
+     - 0 (router)
+     - 31,463
+     - n/a
