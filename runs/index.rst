@@ -313,3 +313,15 @@ hard macros. Pictures are in this folder beside each record.
      - 0 (router)
      - 31,463
      - n/a
+   * - R20
+     - top, ``make signoff`` at ``82eba08`` (wire ECO with a plain global route) in the same
+       build folder (``runs/r20_wire_eco.rst``)
+     - finish; stopped in sign-off
+     - -67.0 (finish)
+     - -5,858 (finish)
+     - +3.02 (finish)
+     - 0
+     - 0 (router)
+     - 31,463
+     - n/a
+
