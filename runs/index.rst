@@ -324,4 +324,14 @@ hard macros. Pictures are in this folder beside each record.
      - 0 (router)
      - 31,463
      - n/a
-
+   * - R21
+     - top, ``make signoff`` at ``72e398f`` (wire ECO off, hold swap in the finish) in the same
+       build folder (``runs/r21_hold_swap.rst``)
+     - sign-off (FAIL: setup only), recorded
+     - -26.6
+     - -1,877
+     - +3.6
+     - 0
+     - 0
+     - 31,463
+     - 4,229

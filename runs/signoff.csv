@@ -7,7 +7,7 @@ sauger_fpu,core_area_um2,59818.8
 sauger_fpu,die_area_um2,62270.6
 sauger_fpu,excepted_endpoints,304
 sauger_fpu,exceptions,15
-sauger_fpu,hold_slack_ns,-8.4e-05
+sauger_fpu,hold_slack_ns,0.00364
 sauger_fpu,max_delays_ns,1.111
 sauger_fpu,period_ns,1.111
 sauger_fpu,power_mw,146.089

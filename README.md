@@ -8,7 +8,7 @@ five flags and subnormals in hardware. It is eight copies of one hardened lane t
 feeders, issue and result-bus control, a 64-entry load-data buffer on four SRAM macros and an
 AHB-Lite register block for the gating policy and activity counters.
 
-![The finished top (R17): eight tiles (grey) in two rows around the feeder spine, memories (yellow), spine cells (blue), flops (red) and clock cells (green)](runs/r17_top_final.png)
+![The finished top (R21): eight tiles (grey) in two rows around the feeder spine, memories (yellow), spine cells (blue), flops (red) and clock cells (green)](runs/r21_top_final.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 review of the plan is `doc/design_review.rst`, and the notes for the core's integration team are
@@ -19,12 +19,13 @@ review of the plan is `doc/design_review.rst`, and the notes for the core's inte
 Every figure below comes from run R17: `make signoff THREADS=14` at commit `ff3f52e` in the
 build folder of R16 (a clean clone's build, whose stages up to the top's routing R17 kept because
 their inputs had not changed), recorded in `runs/r17_closure.rst`, unless the row names another
-run. R13 is the run of release 1.0.
+run. R13 is the run of release 1.0. R21 (`runs/r21_hold_swap.rst`) ran the top again from R17's
+timing ECO with the finish's hold swap and read the same figures apart from hold, as its row says.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 1111 ps at SS, 5% OCV, 35 ps uncertainty; hold at FF | sign-off PASS: setup +14.9 ps, hold +6.7 ps (FF) | R17 |
-| Core clock, top | same | sign-off: setup -26.6 ps (210 endpoints, all from the issue ports; pending), hold -0.08 ps at FF on one `rf_` input (pending), +5.2 ps at TT | R17 |
+| Core clock, top | same | sign-off: setup -26.6 ps (210 endpoints, all from the issue ports; pending), hold +3.6 ps at FF and +7.8 ps at TT (R17: -0.08 ps at FF before the finish's hold swap) | R21 (setup as R17) |
 | Port registers' clock | within 55.6 ps of the mean | tile 27.1 ps (R14); top 36.2 ps at SS (R13: 89.1 ps before the clock-stage change) | R17 |
 | Tile and spine clock | within 30 ps at SS | tile registers 8.3 ps before the spine's at SS (0.4 ps at FF), mean arrivals on the routed parasitics | R17, `scripts/flat_timing.sh` |
 | Placed cells | about 210,000 | 233,631 routed: 8 x 25,271 tile cells and 31,463 top cells | R17, `scripts/check_targets.py` |
@@ -55,34 +56,24 @@ is given beside them and not counted; their view is typical only, so the ratios 
 ## Status and release 1.0
 
 The design is **not signed off**. Release 1.0 is commit `a5a778d` (tag `v1.0`), made by run R13
-(`runs/r13_release.rst`). The latest full run is R17 (`runs/r17_closure.rst`): `make signoff
-THREADS=14` at `ff3f52e` in R16's build folder, 2 hours 8 minutes, in which the tile's ECO ran
-again to an identical database and the top ran from its ECO on (its earlier stages, R16's, had
-unchanged inputs):
+(`runs/r13_release.rst`). The latest full run is R21 (`runs/r21_hold_swap.rst`): `make signoff
+THREADS=14` at `72e398f` in the build folder of R16 to R20, 51 minutes, in which the top ran
+from its wire ECO (off, a pass-through) on, over R17's timing ECO:
 
 - `sauger_tile`: **SIGNOFF PASS**, 26 checks passed (setup +14.9 ps at SS, hold +6.7 ps at FF).
-- `sauger_fpu`: **SIGNOFF FAIL**, 27 checks passed; slack fails with setup -26.6 ps at SS on 210
-  endpoints from the issue ports (R14: -45.6 ps) and hold -0.08 ps at FF on one `rf_` input; both
-  are on the pending list. Port skew 36.2 ps (bar 55.6 ps), slews (worst 304.1 ps), IR drop, DRC,
-  LVS, clocks and mutants pass.
-- Own checks: scan shift, four-state reset, targets and power ratios pass; flat timing fails:
-  top setup -21.1 ps, the crossing from the issue control into the tiles -11.3 ps at SS, and top
-  hold -0.9 ps at FF (the tile +17.1 ps and +6.7 ps).
-- `make handoff` on R17's databases wrote and read back every view (tile 18 files, top 14; the top's read-back timed -26.6 ps and -0.1 ps, as sign-off did); release 1.0's views stay R13's. `signoff run --release` on the tile fails only the control-mutant bar (13 of 20 by the main bench, bar 70%), as in R13; it was not run at the top.
-
-R16 (`runs/r16_closure.rst`), a clean clone's `make signoff` of `f399f48` with the route stage of
-`a4cdb2c`, was ended by the session's stop in the top's ECO, whose detailed router had stopped
-twice with DRT-1231 on the east memory's pins. R17's ECO routes the memories' nets again with its
-own (`ff3f52e`) and ran without DRT-1231.
-
-Against R13 (R14's changes): port skew 89.1 -> 39.8 ps (the clock stage delays early ungated port
-registers after legalization, `afa394e`), hold -4.8 -> +0.6 ps (the ECO places a hold chain before
-an earlier pin of the hold path where the register's own setup cannot take it), 2 slews -> 0 (the
-ECO sizes up outputs over 304 ps on the routed parasitics), setup -48.1 -> -45.6 ps on 391 -> 192
-endpoints (fanout cap 32 at placement and setup repair in the ECO). Against R14 (R16's and R17's
-changes): setup -45.6 -> -26.6 ps (repair on incremental global routes at the route stage, setup
-repair by sizing and threshold swaps alone in the ECO), port skew 39.8 -> 36.2 ps, hold +0.6 ->
--0.08 ps at FF.
+- `sauger_fpu`: **SIGNOFF FAIL**, 27 checks passed; slack fails only with setup -26.6 ps at SS on
+  210 endpoints from the issue ports (pending, as in R17). Hold +3.6 ps at FF (R17 -0.08 ps),
+  after the finish's hold swap of six cells to RVT. Port skew 36.2 ps (bar 55.6 ps), slews, IR
+  drop, DRC, LVS, clocks and mutants pass.
+- Own checks: scan shift, four-state reset, targets and power ratios pass; flat timing fails on
+  setup: top -21.1 ps and the crossing from the issue control into the tiles -11.3 ps at SS; top
+  hold +2.9 ps at FF (R17 -0.9 ps).
+- R19 and R20 (`runs/r19_wire_eco.rst`, `runs/r20_wire_eco.rst`) tried a wire ECO that routes the
+  setup paths' longest wires again on M4-M7; both ended worse than R17 (-34.6 and -67.0 ps after
+  the finish), and the stage is off at the top.
+- `make handoff` last ran on R17's databases (both levels PASS); R21's differ from R17's in six
+  cells' threshold flavour and were not handed off again. `signoff run --release` on the tile
+  fails only the control-mutant bar (13 of 20 by the main bench, bar 70%), as in R13.
 
 ## Open items
 
@@ -98,19 +89,18 @@ repair by sizing and threshold swaps alone in the ECO), port skew 39.8 -> 36.2 p
   With `mean_clock_arrival`, which `signoff help timing` offers as the same budget given as a
   number, R10b's layout read -21.5 ps instead of -49.7 ps in an analysis run; it is not used,
   because it would change what the budget measures without a review of the plan.
-- Hold at FF (-0.08 ps, R17) on `rf_add0_b[117]` to `operand[1909]_reg`, which the ECO's view had
-  read at 8 ps or more. The ECO's hold margin was 15 ps in `9c4adff` and is back at 8 ps; in R18
-  (`runs/r18_hold_margin.rst`) it put in 531 delay cells, the ECO rerouted 67,014 neighbouring
-  pins' nets, and its routing met DRT-1231 on a scan input and then stayed at 5,925 violations, so
-  R18 was stopped. A hold fix that touches fewer cells is open.
+- Hold is met since R21 by the finish's hold swap; R18's larger ECO margin had flooded the spine
+  (`runs/r18_hold_margin.rst`).
 - The ECO's estimate and the routed extraction still differ: R17's repair read -37.2 ps on its
   estimate and -52.0 ps once its 7,840 changed and neighbouring nets were routed again. The global
   routes' estimate at the route stage reads about 30 to 40 ps better than the extraction on the
   issue paths (input wires from the north pins and clock latency).
 - The ECO reroutes the memories' nets since `ff3f52e` because of R16's DRT-1231 on two memory pins
   whose nets it had not touched; R17 ran without the error, which one run does not prove gone.
-- Flat timing (R17): the crossing from `fma_op_e1` into the tiles at -11.3 ps (R14 -7.7 ps), top
-  setup -21.1 ps and top hold -0.9 ps at FF; the crossing was not examined in R17.
+- Flat timing (R21): the crossing from `fma_op_e1` into the tiles at -11.3 ps (R14 -7.7 ps) and
+  top setup -21.1 ps; top hold +2.9 ps at FF. The crossing's launch register sits below a 34.8 ps
+  skew buffer that the clock stage's port-register balancing added, and its path has 87.7 ps of
+  wire on M2 (`net4497`); a fix from the clock stage was not run.
 - At a release only the main bench counts for the mutants, and there the tile's control mutants
   stand at 13 of 20 (65%, bar 70%, R13): the clock-gate enable checker reaches into the design,
   which the main bench may not do, so it runs in an extra bench, which counts for the normal
