@@ -10,6 +10,10 @@ set eco_end_iter 64
 set eco_violations_fatal 1
 set eco_reroute_violations 0
 set eco_access_retries 3
+# Answer to DRT-1231 (no access point): "nets" removes the wires of the named pins' nets before each
+# retry; "all" removes the wires of every signal net once and routes the whole level again along
+# its global routes, and a second DRT-1231 then stops the stage
+set eco_access_fallback nets
 # Masters of hard macros whose pins' signal nets all lose their wires and are routed again along
 # their global routes whenever the ECO routes at all; empty keeps their wires
 set eco_reroute_masters {}
@@ -420,7 +424,9 @@ if {$inserted > 0 || [llength $rerouted] > 0 || [llength $repaired] > 0 || [dict
   # not touch, where the net's old wires block every access point (R11's top, with repair_timing:
   # operand[2045]_reg/SI after 45 minutes). The named pins' nets lose their wires too, and the
   # router runs again along the global routes, at most eco_access_retries times; any other error,
-  # or a pin whose net has no wires left to remove, stops the stage.
+  # or a pin whose net has no wires left to remove, stops the stage. With eco_access_fallback
+  # "all", the first DRT-1231 removes every signal wire instead, and the level is routed again
+  # along its global routes once.
   for {set attempt 0} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter $eco_end_iter -verbose 1} message]
@@ -431,6 +437,26 @@ if {$inserted > 0 || [llength $rerouted] > 0 || [llength $repaired] > 0 || [dict
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
     if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt >= $eco_access_retries} {
       utl::error FLW 28 "eco: detailed routing stopped ($message) after $attempt retries"
+    }
+    if {$eco_access_fallback eq "all"} {
+      # Every signal wire goes, clock nets' too, and the guides stay: the router then draws each
+      # net to the access points of this run. A DRT-1231 after that is not met again.
+      if {$attempt > 0} {
+        utl::error FLW 28 "eco: detailed routing stopped ($message) with every signal wire removed"
+      }
+      set cleared 0
+      foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+      puts "eco: no access point for [lmap {line name} $pins {set name}], the wires of all $cleared signal nets removed, routed again along the global routes"
+      continue
+    }
+    if {$eco_access_fallback ne "nets"} {
+      utl::error FLW 31 "eco: eco_access_fallback is $eco_access_fallback, not nets or all"
     }
     # On a macro's pin, the wires of every signal net on that macro go, since its other pins'
     # kept wires can stop the next attempt in the same way (R16: u_ldb.u_ram_3.u_macro's

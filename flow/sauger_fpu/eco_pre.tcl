@@ -1,9 +1,23 @@
 # Timing ECO at the top
 # The routing that the ECO starts from may still hold violations (route_pre.tcl), and the ECO's
-# router works on all of them again; it runs until the routing is clean, as the route stage's did
-# in R08 (eight iterations) and R09 (eight).
-set eco_end_iter 64
-set eco_violations_fatal 1
+# router works on all of them again, as the route stage's did in R08 (clean after eight iterations)
+# and R09 (eight).
+
+# Pins without access (DRT-1231)
+# R22's ECO stopped four times on DRT-1231, each time on a scan pin that its log had not named
+# (operand[358]_reg/SE, u_ldb.gen_entry[5].valid[0]_reg/SE, operand[1497]_reg/SI,
+# operand[1106]_reg/SI): removing the named pin's net and routing again found the next one, about
+# 10 to 30 minutes apart, and the stage failed after its three retries (130 minutes). Here the first
+# DRT-1231 removes every signal wire and the top is routed again along its global routes, which is
+# about one detailed route of the top (R22's route stage: 61 minutes for its first five iterations).
+set eco_access_fallback all
+# A full routing of the top has not come out clean since resistance-aware global routing: R22's
+# route stage left 28 violations after 20 iterations (17 to 36 from its 9th on), all on 15 north
+# and south port nets against the supply straps and the tiles' M6 pins. A full routing in the ECO
+# stops after 30 iterations and goes on with what is left, as the route stage does; the count
+# stands in reports/6_eco_drc.rpt and sign-off's DRC shows each one.
+set eco_end_iter 30
+set eco_violations_fatal 0
 
 # The signal nets that the routing's last violations name are routed again here. In R08 the
 # router's iterations 5 and 6 held 42 violations (lane clocks against registers' pins, and six
