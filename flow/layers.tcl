@@ -11,7 +11,13 @@
 #   layers_slack  setup slack in ps at the slow corner under which an endpoint's path is read
 #   layers_wire   wire delay in ps, driver output to load input, from which a net on such a path
 #                 is routed again on the upper layers
-# Without layers_slack, or with no net selected, the database and its parasitics pass unchanged.
+#   layers_violations  1: the signal nets that the timing ECO's routing violations name
+#                 (reports/6_eco_drc.rpt) lose their wires and are routed again too
+#   layers_keepout     {layer spacing ...}: while those nets are routed, each routing track of the
+#                 layer whose wire would stand closer than spacing (um) to a supply strap of that
+#                 layer is blocked, and the blockages are removed after detailed routing
+# Without layers_slack and layers_violations, or with no net selected, the database and its
+# parasitics pass unchanged.
 source flow/open.tcl
 read_db $build/6_eco.odb
 set ::clock_tree_built 1
@@ -21,6 +27,9 @@ set layers_slack ""
 set layers_wire 6.0
 set layers_end_iter 64
 set layers_access_retries 3
+set layers_violations 0
+set layers_keepout {}
+set layers_violations_fatal 1
 hook layers_pre
 
 # Parasitics first, as in flow/eco.tcl: the port budgets' reference register is picked when the
@@ -67,6 +76,93 @@ if {$layers_slack ne ""} {
   puts "layers: [llength $paths] endpoints under $layers_slack ps at [lindex $corners 0], [dict size $selected] nets with a wire of $layers_wire ps or more"
 }
 
+# Nets of the timing ECO's routing violations
+# They keep their signal type: only the nets selected by timing are typed CLOCK below.
+set violation_nets [dict create]
+if {$layers_violations} {
+  set report $build/reports/6_eco_drc.rpt
+  if {![file exists $report]} {
+    utl::error FLW 87 "layers: $report is missing, so the nets of the ECO's violations are unknown"
+  }
+  set input [open $report]
+  foreach line [split [read $input] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [split [string trim $sources]] {
+      if {![string match net:* $source]} continue
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        utl::error FLW 88 "layers: no net $name, named in $report"
+      }
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $selected [$net getName]]} continue
+      dict set violation_nets [$net getName] $net
+    }
+  }
+  close $input
+  puts "layers: [dict size $violation_nets] signal nets of the ECO's routing violations ($report)"
+}
+
+# Track keepouts beside the supply straps
+# Each track of a keepout layer whose wire (the layer's minimum width) would lie closer than the
+# given spacing to a supply strap of that layer, or overlap its edge, gets a blockage of one wire's
+# size. The blockages stand only while the nets above are routed.
+proc layers_track_keepouts {block keepout} {
+  set obstructions {}
+  set tech [ord::get_db_tech]
+  foreach {layer_name spacing_um} $keepout {
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      utl::error FLW 89 "layers: no layer $layer_name for the track keepouts"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set spacing [expr {round($spacing_um * $dbu)}]
+    set half [expr {[$layer getWidth] / 2}]
+    set grid [$block findTrackGrid $layer]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    if {$vertical} {
+      lassign [$grid getGridPatternX 0] origin count pitch
+    } else {
+      lassign [$grid getGridPatternY 0] origin count pitch
+    }
+    set straps 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} continue
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+          if {$vertical} {
+            set low [$box xMin]; set high [$box xMax]; set from [$box yMin]; set to [$box yMax]
+          } else {
+            set low [$box yMin]; set high [$box yMax]; set from [$box xMin]; set to [$box xMax]
+          }
+          incr straps
+          # Tracks whose wire edge comes within the spacing of either strap edge, or crosses it
+          set first [expr {max(0, int(ceil(double($low - $spacing - $half - $origin) / $pitch)))}]
+          set last [expr {min($count - 1, int(floor(double($high + $spacing + $half - $origin) / $pitch)))}]
+          for {set index $first} {$index <= $last} {incr index} {
+            set track [expr {$origin + $index * $pitch}]
+            if {$track - $half >= $low && $track + $half <= $high} continue
+            if {$track + $half <= $low - $spacing || $track - $half >= $high + $spacing} continue
+            if {$vertical} {
+              lappend obstructions [odb::dbObstruction_create $block $layer [expr {$track - $half}] $from [expr {$track + $half}] $to]
+            } else {
+              lappend obstructions [odb::dbObstruction_create $block $layer $from [expr {$track - $half}] $to [expr {$track + $half}]]
+            }
+          }
+        }
+      }
+    }
+    if {$straps == 0} {
+      utl::error FLW 90 "layers: no supply straps on $layer_name for the track keepouts"
+    }
+    puts "layers: $straps supply straps on $layer_name, [llength $obstructions] track blockages within $spacing_um um so far"
+  }
+  return $obstructions
+}
+
 # Global routes
 # An incremental global route (-start_incremental, -end_incremental) in a session that reads the
 # routed database routes no net whose wires were only removed: R19 ran so, the router's
@@ -74,13 +170,19 @@ if {$layers_slack ne ""} {
 # the nets' new detailed routes took the worst slack from -53.8 to -60.1 ps. A plain global_route
 # routes every net that has pins and no wires and leaves the others alone; in a probe on R17's ECO
 # database it routed seven of these nets in 3 seconds, net4784 then 99 um on M6 and none below M4.
-if {[dict size $selected]} {
+if {[dict size $selected] || [dict size $violation_nets]} {
   dict for {name net} $selected {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     $net setSigType CLOCK
   }
+  dict for {name net} $violation_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set keepouts [layers_track_keepouts $block $layers_keepout]
   global_route -congestion_report_file $build/reports/6_layers_congestion.rpt -allow_congestion -verbose
   dict for {name net} $selected {
     $net setSigType SIGNAL
@@ -99,7 +201,7 @@ if {[dict size $selected]} {
     }
   }
   puts "layers: $low of [dict size $selected] nets keep a guide of more than three routing cells below [lindex [split $clock_layers -] 0]"
-  if {$low > [dict size $selected] / 4} {
+  if {[dict size $selected] && $low > [dict size $selected] / 4} {
     utl::error FLW 86 "layers: $low of [dict size $selected] selected nets kept guides below the clock layers; the global router did not move them up"
   }
 
@@ -137,9 +239,16 @@ if {[dict size $selected]} {
     }
   }
   set violations [detailed_route_num_drvs]
+  foreach obstruction $keepouts {
+    odb::dbObstruction_destroy $obstruction
+  }
+  puts "layers: [llength $keepouts] track blockages removed"
   if {$violations > 0} {
     write_db $build/6_layers_unclean.odb
-    utl::error FLW 84 "layers: routing left $violations violations, see $build/reports/6_layers_drc.rpt"
+    if {$layers_violations_fatal} {
+      utl::error FLW 84 "layers: routing left $violations violations, see $build/reports/6_layers_drc.rpt"
+    }
+    utl::warn FLW 91 "layers: routing left $violations violations, see $build/reports/6_layers_drc.rpt; the stage goes on as this level's settings allow"
   }
   set unrouted {}
   foreach net [$block getNets] {

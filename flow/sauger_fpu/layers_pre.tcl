@@ -14,3 +14,20 @@
 # routing keeps the other nets' wires.
 set layers_slack ""
 set layers_wire 6.0
+
+# Routing violations of the timing ECO
+# R23's ECO routed the whole top again (eco_pre.tcl) and left 31 violations after 30 iterations,
+# all on 13 north and south port nets (rf_*, res_fma0_data[113], ld_data[105], ld_data[136]) whose
+# M7 wires run over a tile row on the track next to a supply strap: rf_add0_b[112] on the track at
+# x = 205.072 um, whose wire overlaps the VDD strap's edge at 205.058 um by 2 nm, over 48 um. The
+# tech LEF's M7 spacing table asks 0.072 um from a shape wider than 0.032 um, so the tracks
+# beside each 0.544 um strap whose wire comes closer are unusable (two on each side of that
+# strap: 204.432, 204.496, 205.072 and 205.136 um). The router kept these long wires on such tracks
+# through its iterations, with shorts on M6 and V6 where they leave M7. Here those nets are routed
+# again with every such M7 track blocked while they are routed (345 blockages beside 109 straps on
+# R23's ECO database). The route stage's own routing is unchanged; its violations went to the ECO.
+set layers_violations 1
+set layers_keepout {M7 0.072}
+set layers_end_iter 20
+# As at the route stage and the ECO, what the router leaves goes on to sign-off's DRC.
+set layers_violations_fatal 0
