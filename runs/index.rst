@@ -346,3 +346,15 @@ hard macros. Pictures are in this folder beside each record.
      - 28 (router, route stage)
      - n/a
      - n/a
+   * - R23
+     - both, ``make signoff`` at ``f3b3a59`` (the ECO routes the whole top again after
+       DRT-1231) in R22's build folder (``runs/r23_full_eco_route.rst``)
+     - tile: sign-off PASS (+14.9 / +6.7 ps); top: sign-off (FAIL: setup on 1 endpoint,
+       routing, drc and lvs on 11 port nets), recorded; own checks all PASS
+     - -2.7
+     - -2.7
+     - +4.9
+     - n/a
+     - 43 (sign-off routing), 11 (drc windows)
+     - 31,132
+     - 4,181
