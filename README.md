@@ -21,13 +21,15 @@ build folder of R16 (a clean clone's build, whose stages up to the top's routing
 their inputs had not changed), recorded in `runs/r17_closure.rst`, unless the row names another
 run. R13 is the run of release 1.0. R21 (`runs/r21_hold_swap.rst`) ran the top again from R17's
 timing ECO with the finish's hold swap and read the same figures apart from hold, as its row says.
+R23 (`runs/r23_full_eco_route.rst`) is the latest top layout with a sign-off report; the rows that
+name it take its figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 1111 ps at SS, 5% OCV, 35 ps uncertainty; hold at FF | sign-off PASS: setup +14.9 ps, hold +6.7 ps (FF) | R17 |
-| Core clock, top | same | sign-off: setup -26.6 ps (210 endpoints, all from the issue ports; pending), hold +3.6 ps at FF and +7.8 ps at TT (R17: -0.08 ps at FF before the finish's hold swap) | R21 (setup as R17) |
+| Core clock, top | same | sign-off: setup -2.7 ps (1 of 11,188 endpoints, `iss_fma0_src_a[3]` to `operand[10]_reg`; pending), hold +4.9 ps at FF (R21: setup -26.6 ps on 210 endpoints, hold +3.6 ps) | R23 |
 | Port registers' clock | within 55.6 ps of the mean | tile 27.1 ps (R14); top 36.2 ps at SS (R13: 89.1 ps before the clock-stage change) | R17 |
-| Tile and spine clock | within 30 ps at SS | tile registers 8.3 ps before the spine's at SS (0.4 ps at FF), mean arrivals on the routed parasitics | R17, `scripts/flat_timing.sh` |
+| Tile and spine clock | within 30 ps at SS | tile registers 9.1 ps before the spine's at SS (0.9 ps at FF), mean arrivals on the routed parasitics; flat timing passes (setup crossing +1.8 ps, top +3.9 ps; hold crossing +3.9 ps, top +4.2 ps) | R23, `scripts/flat_timing.sh` |
 | Placed cells | about 210,000 | 233,631 routed: 8 x 25,271 tile cells and 31,463 top cells | R17, `scripts/check_targets.py` |
 | Tile cells | about 24,000 placed | 25,271 routed (24,106 at placement in R01) | R17 |
 | Top own cells | about 18,000 placed (limit 36,000) | 31,463 routed | R17 |
@@ -56,9 +58,10 @@ is given beside them and not counted; their view is typical only, so the ratios 
 ## Status and release 1.0
 
 The design is **not signed off**. Release 1.0 is commit `a5a778d` (tag `v1.0`), made by run R13
-(`runs/r13_release.rst`). The latest full run is R21 (`runs/r21_hold_swap.rst`): `make signoff
-THREADS=14` at `72e398f` in the build folder of R16 to R20, 51 minutes, in which the top ran
-from its wire ECO (off, a pass-through) on, over R17's timing ECO:
+(`runs/r13_release.rst`). The latest run with sign-off reports of both levels is R23 (below). R21
+(`runs/r21_hold_swap.rst`) was `make signoff THREADS=14` at `72e398f` in the build folder of R16
+to R20, 51 minutes, in which the top ran from its wire ECO (off, a pass-through) on, over R17's
+timing ECO:
 
 - `sauger_tile`: **SIGNOFF PASS**, 26 checks passed (setup +14.9 ps at SS, hold +6.7 ps at FF).
 - `sauger_fpu`: **SIGNOFF FAIL**, 27 checks passed; slack fails only with setup -26.6 ps at SS on
@@ -80,7 +83,15 @@ from its wire ECO (off, a pass-through) on, over R17's timing ECO:
   and 34.6 GB. The ECO read -25.1 ps and its repair reached +0.03 ps on its estimate (R17
   -37.2 ps). Its detailed router then stopped four times with DRT-1231 on scan pins that
   the ECO's log had not named, and the stage ended with FLW-0028 after its three restarts, so R22 has no
-  finish and no sign-off of the top; the run was stopped there. R21's figures stand.
+  finish and no sign-off of the top; the run was stopped there.
+- R23 (`runs/r23_full_eco_route.rst`): `make signoff THREADS=14` at `f3b3a59` in R22's build
+  folder, the top from its ECO on. At the first DRT-1231 the ECO now removes every signal wire and
+  routes the top again along its global routes (150 minutes, 31 violations left after 30
+  iterations). Tile **SIGNOFF PASS** (+14.9 / +6.7 ps). Top **SIGNOFF FAIL**: setup -2.7 ps at SS
+  on one endpoint (`iss_fma0_src_a[3]` to `operand[10]_reg`), hold +4.9 ps at FF; routing, DRC
+  and LVS fail on 11 north and south port nets whose long M7 wires run too close to supply straps
+  over the tiles; every other check passes. Own checks all pass, flat timing included (crossing
+  +1.8 ps, top +3.9 ps; R21 -11.3 and -21.1 ps).
 - `make handoff` last ran on R17's databases (both levels PASS); R21's differ from R17's in six
   cells' threshold flavour and were not handed off again. `signoff run --release` on the tile
   fails only the control-mutant bar (13 of 20 by the main bench, bar 70%), as in R13.
@@ -88,7 +99,9 @@ from its wire ECO (off, a pass-through) on, over R17's timing ECO:
 ## Open items
 
 - `signoff/pending` lists what the sign-off command finds unmet at the top. Setup on the issue
-  ports (-26.6 ps at SS, R17): the worst paths run from the port through the select decode and
+  ports: -2.7 ps at SS on one endpoint in R23, whose capture register is RVT behind a path that is
+  SLVT throughout; the finish now swaps such capture registers to LVT (`cffa924`, R24). Before R23
+  (-26.6 ps at SS, R17): the worst paths run from the port through the select decode and
   its buffer tree to the AND-OR mux of the operand feeder, SLVT throughout after the finish's
   threshold swap; the common clock path from the port to the tree's first branch (about 200 ps)
   gets no reconvergence credit under the port budget's reference pin, so about 25 ps of each such
@@ -110,12 +123,20 @@ from its wire ECO (off, a pass-through) on, over R17's timing ECO:
   on another scan pin of a register that the ECO's log had not named (`operand[358]_reg/SE`,
   `u_ldb.gen_entry[5].valid[0]_reg/SE`, `operand[1497]_reg/SI`, `operand[1106]_reg/SI`), and
   failed with FLW-0028 after its three restarts, each a whole detailed route of the top. The
-  cause is not known; the stage's answer (remove the named pin's nets and route again) does not
-  converge there.
-- Flat timing (R21): the crossing from `fma_op_e1` into the tiles at -11.3 ps (R14 -7.7 ps) and
-  top setup -21.1 ps; top hold +2.9 ps at FF. The crossing's launch register sits below a 34.8 ps
-  skew buffer that the clock stage's port-register balancing added, and its path has 87.7 ps of
-  wire on M2 (`net4497`); a fix from the clock stage was not run.
+  cause is not known; the stage's answer (remove the named pin's nets and route again) did not
+  converge there. Since `f3b3a59` the top's ECO removes every signal wire at the first DRT-1231
+  and routes the top again along its global routes (R23: no second stop, 150 minutes).
+- Routing at the top (R23): 31 router violations, 43 at sign-off's routing check, 11 DRC markers
+  in the windows that the deck ran and 2 LVS shorts, all on 11 north and south port nets whose M7
+  wires over a tile row run on a track within the tech LEF's 0.072 um of a 0.544 um supply strap,
+  and drop to M6 inside the tile's outline. The route stage's global routes put them there (R22's
+  route stage left 28 on the same kind of nets). The wire ECO stage now routes the nets that the
+  ECO's report names again with those tracks blocked (`cffa924`, R24); the route stage itself
+  does not block them yet.
+- Flat timing passes in R23 (setup crossing +1.8 ps, top +3.9 ps; hold crossing +3.9 ps, top
+  +4.2 ps). In R21 the crossing from `fma_op_e1` into the tiles read -11.3 ps, with its launch
+  register below a 34.8 ps skew buffer of the clock stage's port-register balancing; that margin
+  is thin, and no clock-stage change was made for it.
 - At a release only the main bench counts for the mutants, and there the tile's control mutants
   stand at 13 of 20 (65%, bar 70%, R13): the clock-gate enable checker reaches into the design,
   which the main bench may not do, so it runs in an extra bench, which counts for the normal
