@@ -358,3 +358,16 @@ hard macros. Pictures are in this folder beside each record.
      - 43 (sign-off routing), 11 (drc windows)
      - 31,132
      - 4,181
+   * - R24
+     - top, ``make signoff`` at ``cffa924`` (wire ECO stage reroutes the ECO's violation nets
+       with M7 tracks beside straps blocked; LVT capture registers in the finish) in R23's build
+       folder
+     - wire ECO stage only: 3,478 violations after iteration 0 (2,761 M1 and 703 M2 spacing),
+       3,469 after 20 iterations; stopped at the session's end, no finish or sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,469 (router, wire ECO stage)
+     - n/a
+     - n/a

@@ -17,7 +17,7 @@ set layers_wire 6.0
 
 # Routing violations of the timing ECO
 # R23's ECO routed the whole top again (eco_pre.tcl) and left 31 violations after 30 iterations,
-# all on 13 north and south port nets (rf_*, res_fma0_data[113], ld_data[105], ld_data[136]) whose
+# all on 11 north and south port nets (rf_*, res_fma0_data[113], ld_data[105], ld_data[136]) whose
 # M7 wires run over a tile row on the track next to a supply strap: rf_add0_b[112] on the track at
 # x = 205.072 um, whose wire overlaps the VDD strap's edge at 205.058 um by 2 nm, over 48 um. The
 # tech LEF's M7 spacing table asks 0.072 um from a shape wider than 0.032 um, so the tracks
@@ -26,7 +26,11 @@ set layers_wire 6.0
 # through its iterations, with shorts on M6 and V6 where they leave M7. Here those nets are routed
 # again with every such M7 track blocked while they are routed (345 blockages beside 109 straps on
 # R23's ECO database). The route stage's own routing is unchanged; its violations went to the ECO.
-set layers_violations 1
+# R24 (cffa924) ran this on R23's ECO database: the session counted 3,478 violations after its
+# first iteration (2,761 metal spacing on M1 and 703 on M2 besides the rerouted nets; the ECO's
+# own session had ended at 31) and stayed at 3,469 through 20 iterations, in 3.5 hours, so the
+# stage is off again until that count is understood.
+set layers_violations 0
 set layers_keepout {M7 0.072}
 set layers_end_iter 20
 # As at the route stage and the ECO, what the router leaves goes on to sign-off's DRC.

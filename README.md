@@ -100,7 +100,8 @@ timing ECO:
 
 - `signoff/pending` lists what the sign-off command finds unmet at the top. Setup on the issue
   ports: -2.7 ps at SS on one endpoint in R23, whose capture register is RVT behind a path that is
-  SLVT throughout; the finish now swaps such capture registers to LVT (`cffa924`, R24). Before R23
+  SLVT throughout; the finish now swaps such capture registers to LVT (`cffa924`, not yet run in a
+  stage). Before R23
   (-26.6 ps at SS, R17): the worst paths run from the port through the select decode and
   its buffer tree to the AND-OR mux of the operand feeder, SLVT throughout after the finish's
   threshold swap; the common clock path from the port to the tree's first branch (about 200 ps)
@@ -131,8 +132,13 @@ timing ECO:
   wires over a tile row run on a track within the tech LEF's 0.072 um of a 0.544 um supply strap,
   and drop to M6 inside the tile's outline. The route stage's global routes put them there (R22's
   route stage left 28 on the same kind of nets). The wire ECO stage now routes the nets that the
-  ECO's report names again with those tracks blocked (`cffa924`, R24); the route stage itself
-  does not block them yet.
+  ECO's report names again with those tracks blocked (`cffa924`). In R24 its fresh session
+  counted 3,478 violations after the first iteration (2,761 M1 and 703 M2 metal spacing away
+  from those nets, which the ECO's own session had not counted) and stayed at 3,469 through 20
+  iterations, so it is off again; the route stage does not block those tracks either. R24 was
+  stopped at the session's end with no finish, so the finish's LVT capture-register swap
+  (`cffa924`) has run only as a probe on R23's database (-3.53 -> +1.19 ps in the flow's view),
+  never in a stage or at sign-off.
 - Flat timing passes in R23 (setup crossing +1.8 ps, top +3.9 ps; hold crossing +3.9 ps, top
   +4.2 ps). In R21 the crossing from `fma_op_e1` into the tiles read -11.3 ps, with its launch
   register below a 34.8 ps skew buffer of the clock stage's port-register balancing; that margin
