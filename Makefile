@@ -98,7 +98,7 @@ $(BUILD_DIR)/%/5_cts.odb: $(BUILD_DIR)/%/5_cts.inputs
 
 # 6 Routing
 $(BUILD_DIR)/%/6_route.inputs: $(BUILD_DIR)/%/5_cts.odb FORCE
-	$(call record_inputs,$(call openroad_files,$*) flow/route.tcl $(wildcard flow/$*/route*.tcl) $<)
+	$(call record_inputs,$(call openroad_files,$*) flow/route.tcl flow/keepouts.tcl $(wildcard flow/$*/route*.tcl) $<)
 
 $(BUILD_DIR)/%/6_route.odb: $(BUILD_DIR)/%/6_route.inputs
 	$(call run_stage,$(OPENROAD) flow/route.tcl,6_route)
@@ -118,7 +118,7 @@ $(foreach level,$(LEVELS),$(eval eco-$(level): $(BUILD_DIR)/$(level)/6_eco.odb))
 # LAYERS_LEVELS (make layers-LEVEL).
 LAYERS_LEVELS ?= sauger_fpu
 $(BUILD_DIR)/%/6_layers.inputs: $(BUILD_DIR)/%/6_eco.odb FORCE
-	$(call record_inputs,$(call openroad_files,$*) flow/layers.tcl $(wildcard flow/$*/layers*.tcl) $<)
+	$(call record_inputs,$(call openroad_files,$*) flow/layers.tcl flow/keepouts.tcl $(wildcard flow/$*/layers*.tcl) $<)
 
 $(BUILD_DIR)/%/6_layers.odb: $(BUILD_DIR)/%/6_layers.inputs
 	$(call run_stage,$(OPENROAD) flow/layers.tcl,6_layers)

@@ -456,7 +456,7 @@ if {$inserted > 0 || [llength $rerouted] > 0 || [llength $repaired] > 0 || [dict
       continue
     }
     if {$eco_access_fallback ne "nets"} {
-      utl::error FLW 31 "eco: eco_access_fallback is $eco_access_fallback, not nets or all"
+      utl::error FLW 92 "eco: eco_access_fallback is $eco_access_fallback, not nets or all"
     }
     # On a macro's pin, the wires of every signal net on that macro go, since its other pins'
     # kept wires can stop the next attempt in the same way (R16: u_ldb.u_ram_3.u_macro's

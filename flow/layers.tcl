@@ -105,63 +105,7 @@ if {$layers_violations} {
   puts "layers: [dict size $violation_nets] signal nets of the ECO's routing violations ($report)"
 }
 
-# Track keepouts beside the supply straps
-# Each track of a keepout layer whose wire (the layer's minimum width) would lie closer than the
-# given spacing to a supply strap of that layer, or overlap its edge, gets a blockage of one wire's
-# size. The blockages stand only while the nets above are routed.
-proc layers_track_keepouts {block keepout} {
-  set obstructions {}
-  set tech [ord::get_db_tech]
-  foreach {layer_name spacing_um} $keepout {
-    set layer [$tech findLayer $layer_name]
-    if {$layer eq "NULL"} {
-      utl::error FLW 89 "layers: no layer $layer_name for the track keepouts"
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    set spacing [expr {round($spacing_um * $dbu)}]
-    set half [expr {[$layer getWidth] / 2}]
-    set grid [$block findTrackGrid $layer]
-    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
-    if {$vertical} {
-      lassign [$grid getGridPatternX 0] origin count pitch
-    } else {
-      lassign [$grid getGridPatternY 0] origin count pitch
-    }
-    set straps 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND}} continue
-      foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-          if {[$box isVia] || [$box getTechLayer] ne $layer} continue
-          if {$vertical} {
-            set low [$box xMin]; set high [$box xMax]; set from [$box yMin]; set to [$box yMax]
-          } else {
-            set low [$box yMin]; set high [$box yMax]; set from [$box xMin]; set to [$box xMax]
-          }
-          incr straps
-          # Tracks whose wire edge comes within the spacing of either strap edge, or crosses it
-          set first [expr {max(0, int(ceil(double($low - $spacing - $half - $origin) / $pitch)))}]
-          set last [expr {min($count - 1, int(floor(double($high + $spacing + $half - $origin) / $pitch)))}]
-          for {set index $first} {$index <= $last} {incr index} {
-            set track [expr {$origin + $index * $pitch}]
-            if {$track - $half >= $low && $track + $half <= $high} continue
-            if {$track + $half <= $low - $spacing || $track - $half >= $high + $spacing} continue
-            if {$vertical} {
-              lappend obstructions [odb::dbObstruction_create $block $layer [expr {$track - $half}] $from [expr {$track + $half}] $to]
-            } else {
-              lappend obstructions [odb::dbObstruction_create $block $layer $from [expr {$track - $half}] $to [expr {$track + $half}]]
-            }
-          }
-        }
-      }
-    }
-    if {$straps == 0} {
-      utl::error FLW 90 "layers: no supply straps on $layer_name for the track keepouts"
-    }
-    puts "layers: $straps supply straps on $layer_name, [llength $obstructions] track blockages within $spacing_um um so far"
-  }
-  return $obstructions
-}
+source flow/keepouts.tcl
 
 # Global routes
 # An incremental global route (-start_incremental, -end_incremental) in a session that reads the
@@ -182,7 +126,7 @@ if {[dict size $selected] || [dict size $violation_nets]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  set keepouts [layers_track_keepouts $block $layers_keepout]
+  set keepouts [strap_track_keepouts $block $layers_keepout]
   global_route -congestion_report_file $build/reports/6_layers_congestion.rpt -allow_congestion -verbose
   dict for {name net} $selected {
     $net setSigType SIGNAL

@@ -172,6 +172,12 @@ module sauger_regs_core (
   end
 
   // Request handshake and snapshot
+  // The request synchronizer and the acknowledge are outside the core reset, as the hclk side's
+  // synchronizers are outside hresetn. A core reset then neither takes a second snapshot for a
+  // request that hclk still holds nor drops an acknowledge before the core has seen the request
+  // fall, so a falling acknowledge always means that the core is idle, and the snapshot holds from
+  // its capture until hclk has copied it. Both settle at power-up within three core_clk cycles of
+  // the request settling, as the other synchronizers do.
   logic request_seen;
   logic capture;
   logic snapshot_clk;
@@ -179,20 +185,16 @@ module sauger_regs_core (
   sauger_sync #(
     .STAGES      (2),
     .RESET_VALUE (1'b0),
-    .HAS_RESET   (1'b1)
+    .HAS_RESET   (1'b0)
   ) u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (request),
     .q     (request_seen)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      acknowledge <= 1'b0;
-    end else begin
-      acknowledge <= request_seen;
-    end
+    acknowledge <= request_seen;
   end
 
   assign capture = request_seen && !acknowledge;

@@ -57,3 +57,17 @@ set incremental_repair 1
 # reports/6_route_violations.txt and sign-off's DRC shows each one.
 set route_end_iter 20
 set route_violations_fatal 0
+
+# Track keepouts beside the M7 straps
+# The 0.544 um M7 straps lie off the 0.064 um track grid, and the technology LEF's M7 spacing to a
+# shape wider than 0.032 um is 0.072 um, so up to two tracks beside each strap take no wire that
+# runs along it, while the global router counts them free. R23's routing, DRC and LVS faults at the
+# top all lay on such tracks: 11 port nets whose M7 wires ran beside straps over the tiles. Each
+# such track gets a blockage from here on, so that the global router counts it taken and the
+# detailed router uses other tracks. The blockages stay in the database through the timing ECO
+# (which may route the top again) and the finish removes them before its checkpoint and views
+# (flow/sauger_fpu/finish_pre.tcl). The pins keep 0.1 um from any strap (pins.tcl), so none lies
+# under a blockage.
+source flow/keepouts.tcl
+set route_keepouts [strap_track_keepouts [ord::get_db_block] {M7 0.072}]
+puts "route: [llength $route_keepouts] M7 track blockages beside the supply straps"
