@@ -441,11 +441,14 @@ are ignored, and unmapped offsets read zero, with an OKAY response.
      - From the third ``hclk`` rising edge after ``ld_ready`` rises, OKAY. At the second, either
        response. Before, ERROR.
    * - Core reset during a snapshot read
-     - ERROR when the reset reaches ``hclk`` before the acknowledge. A read whose snapshot was
-       taken before the reset can end OKAY with the value from before the reset.
+     - In each of its wait states the read is answered as an access that starts in that cycle
+       would be. It ends with ERROR if it is still waiting where such an access gets ERROR, and
+       can end either way where either response is allowed. Otherwise it ends OKAY with a value
+       that the addressed register held during the read.
    * - ``hresetn`` during a snapshot read
-     - The access is abandoned. The next core-side read waits until the core has seen the old
-       request drop, then takes a fresh snapshot.
+     - The access is abandoned. When ``ld_ready`` stays high from two ``hclk`` cycles before the
+       reset until it ends, the next core-side read waits until the core has seen the old request
+       drop, then takes a fresh snapshot.
    * - POLICY written while operations are in flight
      - The core copy follows within three core cycles. Results never depend on POLICY.
    * - Counter at 0xFFFFFFFF counts once more
@@ -454,12 +457,13 @@ are ignored, and unmapped offsets read zero, with an OKAY response.
 Resets of each domain alone
 ---------------------------
 
-A core reset clears every pipe valid, the buffer's valid bits, the result buses, the counters,
-the sticky status bits and the core-side handshake. The core copy of POLICY returns to the
-defaults and then follows the register again within three core cycles. A reset of ``hclk`` alone
-returns POLICY to its defaults and abandons any access in flight. Neither reset changes the other
-domain's registers. At power-up both resets must overlap for at least three ``hclk`` cycles, so
-that the handshake synchronizers, which have no reset, settle.
+A core reset clears every pipe valid, the buffer's valid bits, the result buses, the counters and
+the sticky status bits. The snapshot handshake is not reset, and a read in flight ends as given for
+the register block. The core copy of POLICY returns to the defaults and then follows the register
+again within three core cycles. A reset of ``hclk`` alone returns POLICY to its defaults and
+abandons any access in flight. Neither reset changes the other domain's registers. At power-up both
+resets must overlap for at least three ``hclk`` cycles, so that the handshake synchronizers, which
+have no reset, settle.
 
 ``ld_ready`` is the internal core reset's inverse, taken from the synchronizer's last stage.
 When ``core_rst_n`` rises at least 40 ps before a rising edge of ``core_clk`` (edge 1), ``ld_ready``

@@ -261,14 +261,28 @@ core copy agrees with the register two to three core cycles after any write or e
 
 Counters, STATUS and the buffer occupancy live in the core domain. A read of one of them raises a
 request on ``hclk`` with the word address held stable. The core side synchronizes the request,
-captures the addressed register into a 32-bit snapshot and raises an acknowledge. The ``hclk``
-side synchronizes the acknowledge, returns the snapshot with OKAY, drops the request and waits for
-the acknowledge to fall before it raises another. The address and the snapshot are held stable
-while the synchronized handshake qualifies them, so neither needs a synchronizer of its own.
+captures the addressed register into a 32-bit snapshot as the synchronized request rises, and
+raises an acknowledge in the same edge. The ``hclk`` side synchronizes the acknowledge, copies the
+snapshot and returns it with OKAY, drops the request and waits for the acknowledge to fall before
+it raises another. The address is held until the next request and the snapshot until the core sees
+that request, so both are stable while the synchronized handshake qualifies them, and neither
+needs a synchronizer of its own.
 
-The acknowledge synchronizer on ``hclk`` has no reset. After an ``hclk`` reset it still shows the
-true acknowledge, and the slave leaves reset in the state that waits for the acknowledge to fall.
-A read that follows a short ``hclk`` reset therefore always gets a fresh snapshot.
+The handshake is kept out of both resets. On the core side the request synchronizer and the
+acknowledge have no reset, just as the ``hclk`` side's synchronizers of the acknowledge and of the
+core's reset state have none. A core reset during a read therefore cannot take a second snapshot
+for a request that ``hclk`` still holds, nor drop the acknowledge early. A falling acknowledge
+always means that the core has seen the request fall. The core reset reaches ``hclk`` only through
+the synchronizer of ``ld_ready``. If ``hclk`` sees the core in reset before a read completes, the
+read ends with ERROR, and its request stays up until the core has acknowledged it. Otherwise the
+read ends OKAY with its own snapshot, which was taken after its request rose, so the value is one
+that the addressed register held during the read.
+
+After an ``hclk`` reset the acknowledge synchronizer still shows the true acknowledge. While
+``hclk`` sees the core running, the reset keeps a request that the core has not yet acknowledged,
+and the slave leaves reset in the state that waits for the acknowledge to fall. A read that
+follows such a reset therefore gets a fresh snapshot. While ``hclk`` sees the core in reset, an
+``hclk`` reset drops the request at once, which also clears an unknown request at power-up.
 
 Clocks, resets and modes
 ------------------------
