@@ -36,7 +36,8 @@ Clocks, resets and test
      - in
      - Holds every clock gate open. Low in functional mode. Raised in functional operation, it
        leaves results unchanged, but the values that the buses and the stage-2 registers hold
-       between results are not defined until each bus carries a result again.
+       between results are not defined until each bus carries a result again, and so is whether a
+       vector consumer of such a stage counts a scalar-forward error.
    * - ``scan_in[8:0]``
      - in
      - Scan chain inputs. Chains 0 to 7 are in the ``core_clk`` domain, chain 8 in ``hclk``.
@@ -226,7 +227,7 @@ A scalar operation writes lane 0 of the result register only. Lanes 1 to 7 of th
 previous data and flags. A vector consumer whose source is a bypass stage that holds a scalar
 result gets the bus value as it stands, and a scalar-forward protocol error is counted. A bus
 stage holds a scalar result when the last valid result on that bus, as seen in that stage, was
-scalar. After a core reset every bus holds a vector result of +0.
+scalar. After a core reset every bus and every stage-2 register holds a vector result of +0.
 
 Operand ports
 -------------
@@ -320,7 +321,7 @@ release that comes with the request clears the entry's valid bits at the end of 
      - Outcome
    * - Read of an entry with no valid lane
      - Every lane reads +0. Buffer read error.
-   * - Read of the entry that a transfer writes in the same cycle
+   * - Read of the entry that a transfer writes in the same cycle, also with ``ld_lanes`` zero
      - Every lane reads +0. Buffer read error. The write happens.
    * - Consumer uses a lane whose captured valid bit is clear (also with no read requested)
      - That lane reads +0. Buffer lane error.
@@ -381,9 +382,14 @@ AHB-Lite register block
      - 1 out
      - ERROR when high, with the usual two-cycle response.
 
-Only 32-bit accesses are supported. Registers on ``hclk`` answer with no wait state. Reads of the
-core-side registers take a snapshot through a request and acknowledge handshake across the clock
-domains and insert wait states until the snapshot has arrived, typically eight ``hclk`` cycles.
+Only 32-bit accesses are supported. Registers on ``hclk``, unmapped offsets and writes answer with
+no wait state. Reads of the core-side registers take a snapshot through a request and acknowledge
+handshake across the clock domains and insert wait states until the snapshot has arrived. At the
+rated clocks such a read takes 5 or 6 ``hclk`` cycles of data phase, counting the cycle that
+returns the data, and 6 in about three reads out of four. A read directly behind another
+core-side read waits for the previous handshake to finish and takes 7 or 8, nearly always 8. The
+first core-side read after ``hresetn`` takes from 5 to 11, depending on how far an abandoned read
+had got.
 
 .. list-table::
    :header-rows: 1
@@ -424,8 +430,12 @@ domains and insert wait states until the snapshot has arrived, typically eight `
      - RO. Cycles with at least one protocol error.
 
 Counters are 32 bits and wrap to zero. They count while CNT_EN is 1, and while CNT_CLEAR is 1 the
-counters and the sticky status bits are held at zero. Writes to read-only and unmapped offsets
-are ignored, and unmapped offsets read zero, with an OKAY response.
+counters and the sticky status bits are held at zero. CNT_EN does not stop the sticky status bits.
+A counter takes an operation in the cycle in which its result is on the bus. A counter or sticky
+bit takes a transfer, a read request or an error at the end of the second core cycle after the
+cycle that the event belongs to. CNT_EN and CNT_CLEAR act through their core copy at that point.
+Writes to read-only and unmapped offsets are ignored, and unmapped offsets read zero, with an OKAY
+response.
 
 .. list-table::
    :header-rows: 1
@@ -433,8 +443,12 @@ are ignored, and unmapped offsets read zero, with an OKAY response.
 
    * - Case
      - Outcome
-   * - Access to a core-side offset while the core domain is in reset
-     - ERROR, with no wait state beyond the response.
+   * - Access to a core-side offset, read or write, while the core domain is in reset
+     - ERROR, with no wait state beyond the response. From the third ``hclk`` rising edge after
+       ``ld_ready`` falls until it rises, ERROR. At the second, either response. An access that
+       overlaps a core reset too short for ``hclk`` to see (``ld_ready`` low for less than two
+       ``hclk`` cycles) can instead end OKAY, and a read then returns a value that the register
+       held during the access.
    * - Access in the first ``hclk`` cycle after ``hresetn`` rises
      - Accepted and completed normally.
    * - Access to a core-side offset after ``ld_ready`` rises
@@ -465,12 +479,14 @@ abandons any access in flight. Neither reset changes the other domain's register
 resets must overlap for at least three ``hclk`` cycles, so that the handshake synchronizers, which
 have no reset, settle.
 
-``ld_ready`` is the internal core reset's inverse, taken from the synchronizer's last stage.
-When ``core_rst_n`` rises at least 40 ps before a rising edge of ``core_clk`` (edge 1), ``ld_ready``
+``ld_ready`` is the internal core reset's inverse, taken from the synchronizer's last stage. When
+``core_rst_n`` rises at least 40 ps before a rising edge of ``core_clk`` (edge 1), ``ld_ready``
 rises after edge 3, and the first cycle that accepts a transfer or an issue ends at edge 4. A rise
 closer to edge 1 can delay this by one cycle, so a scheduler must watch ``ld_ready`` rather than
 count edges. ``ld_ready`` falls two or three cycles after ``core_rst_n`` falls. A transfer accepted
-before it falls can be cleared by the reset that follows.
+before it falls can be cleared by the reset that follows. A low pulse of ``core_rst_n`` takes effect
+only if a ``core_clk`` rising edge samples it, so it must last at least one ``core_clk`` period plus
+40 ps.
 
 Lane tile ``sauger_tile``
 -------------------------

@@ -305,7 +305,8 @@ Clocks, resets and modes
      - AHB-Lite slave and POLICY
 
 The clocks are asynchronous. The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
-100 MHz and ``scan_en`` and ``test_mode`` are held at 1, so every clock gate is open.
+100 MHz and ``scan_en`` and ``test_mode`` are held at 1, so every clock gate is open. Both clocks
+run continuously in each mode, because a core-side register read waits for ``core_clk``.
 
 Every flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous
 reset. ``hresetn`` is the AHB-Lite bus reset, which the system asserts and releases on ``hclk``
