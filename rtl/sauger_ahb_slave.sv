@@ -91,6 +91,22 @@ module sauger_ahb_slave (
     end
   end
 
+  // Settling after an hclk reset
+  // An hclk reset that sees the core in reset drops a request that the core may still answer,
+  // since the core's half of the handshake has no reset. Its acknowledge can rise up to three
+  // core_clk cycles after the drop and shows in acknowledge_seen two or three hclk cycles later.
+  // We start no request for six hclk cycles after the reset, so that such an acknowledge is seen
+  // before a new request could take it for its own, and the new request then waits for it to fall.
+  logic [2:0] settle;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      settle <= 3'd6;
+    end else if (settle != 3'd0) begin
+      settle <= settle - 3'd1;
+    end
+  end
+
   // Data phase of a core-side access
   logic core_pending;
   logic refuse;
@@ -105,7 +121,7 @@ module sauger_ahb_slave (
   assign core_pending = data_core && !error_second && !read_done;
   assign refuse = core_pending && !core_running;
   assign read_wait = core_pending && core_running && !data_write;
-  assign start = read_wait && !request && !acknowledge_seen;
+  assign start = read_wait && !request && !acknowledge_seen && settle == 3'd0;
   assign complete = read_pending && request && acknowledge_seen && core_running;
 
   // An hclk reset keeps a request up until the core answers it. It drops the request at once only
