@@ -373,7 +373,7 @@ passes on the RTL and on the synthesized and final netlists.
      - OKAY from the third ``hclk`` rising edge after ``ld_ready`` rises. At the second, either
        response.
    * - Power-up
-     - Both resets must overlap for at least three ``hclk`` cycles, so that the handshake
+     - Both resets must overlap for at least four ``hclk`` cycles, so that the handshake
        synchronizers, which have no reset, settle.
      - As above for each domain.
 

@@ -388,8 +388,8 @@ handshake across the clock domains and insert wait states until the snapshot has
 rated clocks such a read takes 5 or 6 ``hclk`` cycles of data phase, counting the cycle that
 returns the data, and 6 in about three reads out of four. A read directly behind another
 core-side read waits for the previous handshake to finish and takes 7 or 8, nearly always 8. The
-first core-side read after ``hresetn`` takes from 5 to 11, depending on how far an abandoned read
-had got.
+slave starts no request in the six ``hclk`` cycles after ``hresetn`` rises, so a core-side read in
+the first cycle after the reset takes 10 or 11.
 
 .. list-table::
    :header-rows: 1
@@ -460,9 +460,9 @@ response.
        can end either way where either response is allowed. Otherwise it ends OKAY with a value
        that the addressed register held during the read.
    * - ``hresetn`` during a snapshot read
-     - The access is abandoned. When ``ld_ready`` stays high from two ``hclk`` cycles before the
-       reset until it ends, the next core-side read waits until the core has seen the old request
-       drop, then takes a fresh snapshot.
+     - The access is abandoned. The next core-side read starts its request no earlier than six
+       ``hclk`` cycles after the reset, waits until the core has seen the old request drop, then
+       takes a fresh snapshot.
    * - POLICY written while operations are in flight
      - The core copy follows within three core cycles. Results never depend on POLICY.
    * - Counter at 0xFFFFFFFF counts once more
@@ -476,7 +476,7 @@ the sticky status bits. The snapshot handshake is not reset, and a read in fligh
 the register block. The core copy of POLICY returns to the defaults and then follows the register
 again within three core cycles. A reset of ``hclk`` alone returns POLICY to its defaults and
 abandons any access in flight. Neither reset changes the other domain's registers. At power-up both
-resets must overlap for at least three ``hclk`` cycles, so that the handshake synchronizers, which
+resets must overlap for at least four ``hclk`` cycles, so that the handshake synchronizers, which
 have no reset, settle.
 
 ``ld_ready`` is the internal core reset's inverse, taken from the synchronizer's last stage. When

@@ -280,9 +280,12 @@ that the addressed register held during the read.
 
 After an ``hclk`` reset the acknowledge synchronizer still shows the true acknowledge. While
 ``hclk`` sees the core running, the reset keeps a request that the core has not yet acknowledged,
-and the slave leaves reset in the state that waits for the acknowledge to fall. A read that
-follows such a reset therefore gets a fresh snapshot. While ``hclk`` sees the core in reset, an
-``hclk`` reset drops the request at once, which also clears an unknown request at power-up.
+and the slave leaves reset in the state that waits for the acknowledge to fall. While ``hclk``
+sees the core in reset, an ``hclk`` reset drops the request at once, which also clears an unknown
+request at power-up. The core can still acknowledge a request dropped this way, and that
+acknowledge can take three core cycles and then three ``hclk`` cycles to show. The slave therefore
+starts no request in the six ``hclk`` cycles after ``hresetn`` rises, and then waits for any
+acknowledge to fall. A read that follows an ``hclk`` reset always gets a fresh snapshot.
 
 Clocks, resets and modes
 ------------------------

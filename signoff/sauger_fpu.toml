@@ -110,7 +110,7 @@ reason = "the counter select is held by the request handshake; the snapshot load
 scheme = "qualified"
 from = ["u_regs.snapshot[*]_reg"]
 to = ["u_regs.u_ahb.read_data[*]_reg"]
-reason = "the snapshot loads once per request, as the acknowledge rises, and holds until the core sees the next request, which hclk raises only after the acknowledge has fallen; the read data loads only after the synchronized acknowledge, and the core reset clears neither the request synchronizer nor the acknowledge"
+reason = "the snapshot loads once per request, as the acknowledge rises, and holds until the core sees the next request, which hclk raises only after the acknowledge has fallen and, after hresetn, only once six hclk cycles have let the acknowledge of a dropped request show; the read data loads only after the synchronized acknowledge, and the core reset clears neither the request synchronizer nor the acknowledge"
 
 # The bench again with probes bound to every clock-gate cell, which the main bench may not do.
 # It checks the predicted gate enables in these runs and the test_mode run.
