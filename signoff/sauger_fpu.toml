@@ -118,4 +118,4 @@ reason = "the snapshot loads once per request, as the acknowledge rises, and hol
 top = "sauger_fpu_tb"
 files = ["tb/sauger_gate_probe.sv", "tb/sauger_gate_model.sv", "tb/sauger_fp_ref.sv", "tb/sauger_fpu_tb.sv"]
 defines = ["SAUGER_GATE_CHECK"]
-plusargs = ["+test=test_mode", "+test=policy", "+test=core_reset", "+test=hclk_reset", "+test=random +seed=1", "+test=random +seed=2", "+test=ldb", "+test=protocol", "+test=workload", "+test=scalar", "+test=directed", "+test=idle"]
+plusargs = ["+test=test_mode", "+test=policy", "+test=core_reset", "+test=hclk_reset", "+test=random +seed=1", "+test=random +seed=2", "+test=ldb", "+test=protocol", "+test=workload", "+test=scalar", "+test=directed", "+test=idle", "+test=snapshot_reset"]

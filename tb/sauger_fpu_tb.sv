@@ -2811,6 +2811,287 @@ module sauger_fpu_tb;
     audit_registers("hclk reset run end");
   endtask
 
+  // Snapshot reads across a core reset
+
+  // Register values of the model by core cycle, logged at the edge that ends the cycle, with the
+  // count of internal reset edges so far
+  localparam int HISTORY = 256;
+
+  logic [31:0] history_status [HISTORY];
+  logic [31:0] history_writes [HISTORY];
+  logic [31:0] history_reads [HISTORY];
+  int          history_resets [HISTORY];
+  int          reset_edges = 0;
+
+  always @(posedge core_clk) begin
+    if (ld_ready === 1'b0) begin
+      reset_edges++;
+    end
+    history_status[cycle % HISTORY] = expected_register(REG_STATUS);
+    history_writes[cycle % HISTORY] = count_ldb_writes;
+    history_reads[cycle % HISTORY] = count_ldb_reads;
+    history_resets[cycle % HISTORY] = reset_edges;
+  end
+
+  // A value that a register held between two cycles. The window opens three cycles early and
+  // closes one late, since the design's registers follow the model's a cycle or two behind. With
+  // only_resets >= 0 the value must also be logged after exactly that many reset edges.
+  function automatic logic held_between(logic [11:0] address, logic [31:0] value, int first,
+                                        int last, int only_resets);
+    logic [31:0] logged;
+    for (int index = first - 3; index <= last + 1; index++) begin
+      if (address == REG_STATUS) begin
+        logged = history_status[index % HISTORY];
+      end else if (address == REG_LDB_WRITES) begin
+        logged = history_writes[index % HISTORY];
+      end else begin
+        logged = history_reads[index % HISTORY];
+      end
+      if (logged === value
+          && (only_resets < 0 || history_resets[index % HISTORY] == only_resets)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Data phase of one transfer, up to the sample point of its last cycle, with the two-cycle
+  // ERROR rule. hresetn abandons it.
+  task automatic data_phase(input logic [11:0] address, output logic [31:0] read_data,
+                            output logic error, output logic abandoned);
+    logic error_first;
+    int waits;
+    error_first = 1'b0;
+    waits = 0;
+    abandoned = 1'b0;
+    error = 1'b0;
+    read_data = '0;
+    forever begin
+      hclk_sample_point();
+      if (!hresetn) begin
+        abandoned = 1'b1;
+        ahb_hsel = 1'b0;
+        ahb_htrans = HTRANS_IDLE;
+        return;
+      end
+      if (ahb_hreadyout === 1'b1) begin
+        if (ahb_hresp !== error_first) begin
+          fail($sformatf("AHB: ERROR on %03h without its two cycles", address));
+        end
+        error = ahb_hresp;
+        read_data = ahb_hrdata;
+        return;
+      end
+      if (ahb_hreadyout !== 1'b0 || ahb_hresp === 1'bx || (error_first && !ahb_hresp)) begin
+        fail($sformatf("AHB: bad wait-state response on %03h", address));
+      end
+      error_first = ahb_hresp;
+      waits++;
+      if (waits > 200) begin
+        fail($sformatf("AHB: transfer to %03h never completes", address));
+      end
+      @(negedge hclk);
+    end
+  endtask
+
+  // Counts over the cases
+  int snapshot_cases = 0;
+  int snapshot_misses = 0;
+  int snapshot_values_after_reset = 0;
+  int snapshot_reads [4][3];
+
+  // Flags shared by the threads of one case
+  logic snapshot_started = 1'b0;
+  logic snapshot_bus_reset_done = 1'b0;
+
+  function automatic string outcome(logic error, logic abandoned);
+    return abandoned ? "abandoned" : error ? "ERROR" : "OKAY";
+  endfunction
+
+  // One outcome of a read: ERROR, or OKAY with a value that the register held while the read was
+  // on the bus. For the read that the reset meets, resets counts the reset edges before it, and
+  // an OKAY with a value from after them is counted apart.
+  task automatic judge_snapshot(string name, int kind, logic [11:0] address, logic [31:0] value,
+                                logic error, logic abandoned, int first, int last, int resets);
+    snapshot_reads[kind][abandoned ? 2 : error ? 1 : 0]++;
+    if (abandoned || error) begin
+      return;
+    end
+    if (last - first + 5 > HISTORY) begin
+      fail($sformatf("bench: %s took longer than the register history", name));
+    end
+    if (!held_between(address, value, first, last, -1)) begin
+      snapshot_misses++;
+      $display("snapshot read miss: %s: OKAY with %08h, not a value of %03h during the read",
+               name, value, address);
+    end else if (resets >= 0 && !held_between(address, value, first, last, resets)) begin
+      snapshot_values_after_reset++;
+    end
+  endtask
+
+  // A STATUS read with a counter read pipelined behind it, and a core reset of length core cycles
+  // from core cycle offset after the one in which the first address phase is driven. With
+  // bus_edge > 0, hresetn is also low for one hclk cycle from that falling edge of hclk after
+  // core_rst_n falls, and a counter read follows in the first cycle after hresetn rises.
+  task automatic snapshot_case(int offset, int length, int bus_edge, output logic read_first);
+    logic [11:0] counter;
+    int          start_cycle;
+    int          first_end;
+    int          second_start;
+    int          second_end;
+    int          fresh_start;
+    int          reset_cycle;
+    int          resets_before;
+    logic [31:0] first_read;
+    logic [31:0] second_read;
+    logic [31:0] fresh_read;
+    logic        first_error;
+    logic        second_error;
+    logic        fresh_error;
+    logic        first_abandoned;
+    logic        second_abandoned;
+    logic        fresh_abandoned;
+    string       name;
+
+    counter = (bus_edge > 0) ? REG_LDB_READS : REG_LDB_WRITES;
+    name = $sformatf("core reset of %0d cycles from cycle %0d of a STATUS read", length, offset);
+    if (bus_edge > 0) begin
+      name = {name, $sformatf(", hresetn from hclk fall %0d", bus_edge)};
+    end
+    snapshot_started = 1'b0;
+    snapshot_bus_reset_done = 1'b0;
+    first_end = -1;
+    second_end = -1;
+    second_abandoned = 1'b0;
+
+    // Up to eight more cycles, so that the read starts at any of the four phases that hclk takes
+    // against core_clk
+    steps(20 + random_below(9));
+
+    fork
+      // Bus side
+      begin
+        @(negedge hclk);
+        ahb_hsel = 1'b1;
+        ahb_htrans = HTRANS_NONSEQ;
+        ahb_haddr = REG_STATUS;
+        ahb_hwrite = 1'b0;
+        start_cycle = cycle;
+        resets_before = reset_edges;
+        snapshot_started = 1'b1;
+        @(negedge hclk);
+        ahb_haddr = counter;
+        second_start = cycle;
+        data_phase(REG_STATUS, first_read, first_error, first_abandoned);
+        first_end = cycle;
+        if (!first_abandoned) begin
+          @(negedge hclk);
+          ahb_hsel = 1'b0;
+          ahb_htrans = HTRANS_IDLE;
+          data_phase(counter, second_read, second_error, second_abandoned);
+          second_end = cycle;
+        end
+        if (bus_edge > 0) begin
+          wait (snapshot_bus_reset_done);
+          ahb_hsel = 1'b1;
+          ahb_htrans = HTRANS_NONSEQ;
+          ahb_haddr = counter;
+          ahb_hwrite = 1'b0;
+          fresh_start = cycle;
+          @(negedge hclk);
+          ahb_hsel = 1'b0;
+          ahb_htrans = HTRANS_IDLE;
+          data_phase(counter, fresh_read, fresh_error, fresh_abandoned);
+          if (fresh_abandoned) begin
+            fail($sformatf("%s: read after hresetn abandoned", name));
+          end
+          judge_snapshot({name, ", read after hresetn"}, 3, counter, fresh_read, fresh_error, 1'b0,
+                         fresh_start, cycle, -1);
+        end
+        @(negedge hclk);
+      end
+
+      // Core reset
+      begin
+        wait (snapshot_started);
+        step();
+        steps(offset);
+        core_reset_level = 1'b0;
+        reset_cycle = cycle;
+        steps(length);
+        core_reset_level = 1'b1;
+        steps(3);
+        wait_ready();
+      end
+
+      // hclk reset
+      begin
+        if (bus_edge > 0) begin
+          wait (snapshot_started);
+          @(negedge core_rst_n);
+          repeat (bus_edge - 1) @(negedge hclk);
+          hclk_reset_pulse(1);
+          snapshot_bus_reset_done = 1'b1;
+        end
+      end
+    join
+
+    // Outcomes
+    judge_snapshot({name, ", STATUS"}, 0, REG_STATUS, first_read, first_error, first_abandoned,
+                   start_cycle, first_end, resets_before);
+    if (!first_abandoned) begin
+      judge_snapshot({name, ", counter read behind it"}, (bus_edge > 0) ? 2 : 1, counter,
+                     second_read, second_error, second_abandoned, second_start, second_end, -1);
+    end
+    $display("%s: STATUS %s, counter behind it %s%s", name,
+             outcome(first_error, first_abandoned),
+             outcome(second_error, first_abandoned || second_abandoned),
+             (bus_edge > 0) ? {", counter after hresetn ", outcome(fresh_error, 1'b0)} : "");
+    snapshot_cases++;
+    read_first = first_end >= 0 && first_end < reset_cycle;
+  endtask
+
+  // Core resets of one to three cycles from every core cycle of the STATUS read, until the read
+  // ends before the reset starts. Then the same with hresetn from each of the first three falling
+  // hclk edges of the core reset.
+  task automatic test_snapshot_reset();
+    logic read_first;
+    logic all_first;
+    string kinds [4] = '{"STATUS", "LDB_WRITES behind it", "LDB_READS behind it",
+                         "LDB_READS after hresetn"};
+    start_up();
+    traffic(100, 0, 15, 30, 50, 4'hF);
+    for (int bus_edge = 0; bus_edge <= 3; bus_edge++) begin
+      for (int offset = 0; ; offset++) begin
+        all_first = 1'b1;
+        for (int length = 1; length <= 3; length++) begin
+          snapshot_case(offset, length, bus_edge, read_first);
+          all_first = all_first && read_first;
+        end
+        if (all_first) begin
+          break;
+        end
+        if (offset > 40) begin
+          fail("bench: the STATUS read never ends before the core reset");
+        end
+      end
+    end
+    traffic_off();
+    audit_registers("snapshot reads across core resets");
+
+    // Summary
+    for (int kind = 0; kind < 4; kind++) begin
+      $display("snapshot reads, %s: %0d OKAY, %0d ERROR, %0d abandoned", kinds[kind],
+               snapshot_reads[kind][0], snapshot_reads[kind][1], snapshot_reads[kind][2]);
+    end
+    $display("snapshot reads, STATUS OKAY with a value from after the reset: %0d",
+             snapshot_values_after_reset);
+    if (snapshot_misses != 0) begin
+      fail($sformatf("%0d snapshot reads in %0d reset cases returned another value",
+                     snapshot_misses, snapshot_cases));
+    end
+  endtask
+
   // Policy run
 
   // A scalar stream and late-forward chains whose bus values must not depend on POLICY
@@ -3246,6 +3527,7 @@ module sauger_fpu_tb;
       "ahb": test_ahb();
       "core_reset": test_core_reset();
       "hclk_reset": test_hclk_reset();
+      "snapshot_reset": test_snapshot_reset();
       "policy": test_policy();
       "protocol": test_protocol();
       "test_mode": test_test_mode();

@@ -54,6 +54,7 @@ runs=(
   "+test=hclk_reset +verilator+seed+4"
   "+test=policy +verilator+seed+5"
   "+test=ahb +verilator+seed+6"
+  "+test=snapshot_reset +verilator+seed+7"
 )
 
 # A run passes when its last line of its own is BENCH PASS and no line says BENCH FAIL

@@ -97,6 +97,7 @@ module regs_tb;
   localparam int HISTORY = 64;
 
   bit          traffic = 1'b0;
+  bit          write_stream = 1'b0;
   int          burst_cycles = 0;
   logic [5:0]  directed_errors = '0;
   bit          model_count_enable = 1'b1;
@@ -139,6 +140,9 @@ module regs_tb;
         end else if (burst_cycles > 0) begin
           op_done = 4'b0001;
           burst_cycles--;
+        end
+        if (write_stream) begin
+          ldb_write = 1'b1;
         end
         if (directed_errors != 6'h00) begin
           error_events = directed_errors;
@@ -404,6 +408,11 @@ module regs_tb;
 
   logic [31:0] snapshot_seen = '0;
   logic        request_seen = 1'b0;
+  int          snapshot_loads = 0;
+
+  always @(dut.u_core.snapshot) begin
+    snapshot_loads++;
+  end
 
   initial begin
     forever begin
@@ -448,6 +457,7 @@ module regs_tb;
   int   either_error = 0;
   int   late_reset_okay = 0;
   int   late_reset_error = 0;
+  int   acknowledge_resets_failed = 0;
   logic [31:0] earlier;
   logic [31:0] value;
   int   word;
@@ -736,6 +746,91 @@ module regs_tb;
     settle();
     read_all("counters after both resets");
 
+    // One-cycle core reset just after hclk first samples the acknowledge, with LDB_WRITES counting
+    // in every cycle and a STATUS read pipelined behind. hclk never sees this reset, so the read
+    // must end OKAY with the snapshot taken before it, and the snapshot must not load again before
+    // complete copies it. We sweep the phase of hclk against core_clk in 37 ps steps, starting
+    // 10 ps away from the phases at which edges of the two clocks meet.
+    write_stream = 1'b1;
+    for (int trial = 0; trial < 30; trial++) begin
+      int          target;
+      int          start_cycle;
+      int          acknowledge_cycle;
+      int          phase;
+      int          loads_at_capture;
+      int          loads_at_copy;
+      int          failed_before;
+      time         acknowledge_time;
+      logic [31:0] captured;
+      string       name;
+      bit          found;
+
+      // Phase of hclk against core_clk
+      repeat (60) @(posedge core_clk);
+      @(posedge hclk);
+      target = 10 + 37 * trial;
+      hclk_stretch = int'((64'(target) + 64'd1111 - ($time + 64'd1944) % 64'd1111) % 64'd1111);
+      @(posedge hclk);
+
+      // Counter read with STATUS behind it, and the reset once hclk has seen the acknowledge
+      start_cycle = core_cycle;
+      xfer_count = 2;
+      xfer_write[0] = 1'b0;
+      xfer_address[0] = 12'h030;
+      xfer_write[1] = 1'b0;
+      xfer_address[1] = 12'h004;
+      fork
+        ahb_run(1'b0);
+        begin
+          wait (dut.u_ahb.u_acknowledge_sync.stage[0] === 1'b1);
+          acknowledge_time = $time;
+          acknowledge_cycle = core_cycle;
+          captured = dut.u_core.snapshot;
+          loads_at_capture = snapshot_loads;
+          fork
+            begin
+              core_reset_assert();
+              phase = int'($time - 50 - acknowledge_time);
+              core_reset_release();
+            end
+            begin
+              do begin
+                @(posedge hclk);
+              end while (!dut.u_ahb.complete);
+              loads_at_copy = snapshot_loads;
+            end
+          join
+        end
+      join
+
+      // Read, snapshot and the read behind it
+      failed_before = failed;
+      name = $sformatf("one-cycle core reset from the core_clk edge %0d ps after the acknowledge",
+                       phase);
+      if (phase <= 0 || phase >= 1111) begin
+        check({name, ": bench phase between the clocks"}, 32'(phase), 32'd1);
+      end
+      check({name, ": response"}, 32'(xfer_resp[0]), 32'd0);
+      check({name, ": read returns the snapshot taken before the reset"}, xfer_rdata[0], captured);
+      check({name, ": snapshot loads between capture and copy"},
+            32'(loads_at_copy - loads_at_capture), 32'd0);
+      found = 1'b0;
+      for (int cycle = start_cycle - 4; cycle <= acknowledge_cycle; cycle++) begin
+        if (history[cycle % HISTORY][12] == captured) begin
+          found = 1'b1;
+        end
+      end
+      check({name, ": snapshot is a count from before the reset"}, 32'(found), 32'd1);
+      check({name, ": STATUS read behind it, response"}, 32'(xfer_resp[1]), 32'd0);
+      check({name, ": STATUS read behind it"}, xfer_rdata[1], model_word(1));
+      if (failed != failed_before) begin
+        acknowledge_resets_failed++;
+      end
+    end
+    write_stream = 1'b0;
+    settle();
+    read_all("counters after core resets in reads");
+
     // Clock gates held open by test_mode
     test_mode = 1'b1;
     traffic = 1'b1;
@@ -768,6 +863,8 @@ module regs_tb;
     check("request rises after the core saw it drop", 32'(early_requests), 32'd0);
     $display("snapshot copies %0d, second-edge responses %0d OKAY %0d ERROR, late core resets %0d OKAY %0d ERROR, end at %0t ps",
              copies, either_okay, either_error, late_reset_okay, late_reset_error, $time);
+    $display("core resets after the acknowledge: %0d of 30 trials failed",
+             acknowledge_resets_failed);
     $display("%0d passed, %0d failed", passed, failed);
     $finish(0);
   end
