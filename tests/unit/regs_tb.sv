@@ -375,6 +375,14 @@ module regs_tb;
     core_reset_release();
   endtask
 
+  // Stretch hclk so that its next rising edge comes target ps after a core_clk rising edge, and
+  // return at that edge
+  task automatic hclk_phase(input int target);
+    @(posedge hclk);
+    hclk_stretch = int'((64'(target) + 64'd1111 - ($time + 64'd1944) % 64'd1111) % 64'd1111);
+    @(posedge hclk);
+  endtask
+
   // AHB response rule: ERROR takes exactly two cycles, the first with hreadyout low
   logic previous_ready = 1'b1;
   logic previous_resp = 1'b0;
@@ -414,9 +422,21 @@ module regs_tb;
     snapshot_loads++;
   end
 
+  // Captures since the last request rose, and the age of the snapshot, at the last copy
+  int  captures = 0;
+  int  captures_at_request = 0;
+  time capture_time = 0;
+  time copy_time = 0;
+  int  copy_captures = 0;
+  time copy_age = 0;
+
   initial begin
     forever begin
       @(posedge core_clk);
+      if (dut.u_core.capture === 1'b1) begin
+        captures++;
+        capture_time = $time;
+      end
       #1;
       if (dut.u_core.snapshot !== snapshot_seen) begin
         snapshot_changed = $time - 1;
@@ -428,8 +448,14 @@ module regs_tb;
   initial begin
     forever begin
       @(posedge hclk);
+      if (dut.u_ahb.start === 1'b1) begin
+        captures_at_request = captures;
+      end
       if (dut.u_ahb.complete && !test_mode) begin
         copies++;
+        copy_time = $time;
+        copy_captures = captures - captures_at_request;
+        copy_age = $time - capture_time;
         if ($time - snapshot_changed < 2500) begin
           unstable_copies++;
         end
@@ -458,6 +484,11 @@ module regs_tb;
   int   late_reset_okay = 0;
   int   late_reset_error = 0;
   int   acknowledge_resets_failed = 0;
+  int   hresetn_core_trials = 0;
+  int   hresetn_core_drops = 0;
+  int   hresetn_core_acknowledged = 0;
+  int   hresetn_core_error = 0;
+  int   hresetn_core_okay = 0;
   logic [31:0] earlier;
   logic [31:0] value;
   int   word;
@@ -723,8 +754,9 @@ module regs_tb;
     read_expect("counter unchanged by hclk reset", 12'h014, model_counter[5]);
     write_policy(32'h0000_013F);
 
-    // A read abandoned by a core reset leaves its request up. An hclk reset while the core is
-    // still in reset drops it, and reads after both resets get fresh snapshots.
+    // A read abandoned by a core reset ends ERROR, and the core, still in reset, acknowledges its
+    // request. The request falls on that acknowledge, the handshake goes idle before the core
+    // leaves reset, and reads after the core reset and an hclk reset get fresh snapshots.
     traffic = 1'b1;
     repeat (30) @(posedge core_clk);
     settle();
@@ -736,15 +768,123 @@ module regs_tb;
       end
     join
     check("read abandoned by core reset", 32'(xfer_resp[0]), 32'd1);
-    check("abandoned request stays up in core reset", 32'(dut.u_ahb.request), 32'd1);
+    for (int cycle = 0; cycle < 8 && dut.u_ahb.request; cycle++) begin
+      @(posedge hclk);
+      #1;
+    end
+    check("abandoned request acknowledged and dropped in core reset",
+          {dut.u_ahb.request, dut.u_ahb.acknowledge_seen, core_rst_n}, 3'b010);
+    for (int cycle = 0; cycle < 8 && dut.u_ahb.acknowledge_seen; cycle++) begin
+      @(posedge hclk);
+      #1;
+    end
+    check("acknowledge of the abandoned request falls in core reset",
+          {dut.u_ahb.acknowledge_seen, dut.u_core.acknowledge, core_rst_n}, 3'b000);
     hclk_reset(1);
     repeat (2) @(posedge hclk);
-    check("request dropped by hclk reset in core reset", 32'(dut.u_ahb.request), 32'd0);
+    check("no request after hclk reset in core reset", 32'(dut.u_ahb.request), 32'd0);
     core_reset_release();
     traffic = 1'b1;
     repeat (40) @(posedge core_clk);
     settle();
+    read_expect("abandoned register fresh after both resets", 12'h018, model_counter[6]);
     read_all("counters after both resets");
+
+    // Core reset and a one-cycle hresetn during a STATUS read, then an LDB_WRITES read in the first
+    // cycle after hresetn, with LDB_WRITES counting in every core cycle. An hresetn that sees the
+    // core in reset drops the request, and the core can still acknowledge it a few cycles later, so
+    // the read behind must not complete on that acknowledge. We sweep eight hclk phases 139 ps
+    // apart, hresetn in each hclk cycle of the STATUS read from its address phase on, and a core
+    // reset of 1 to 5 cycles starting in each of the last eight core cycles before the hclk edge
+    // that samples hresetn low.
+    write_stream = 1'b1;
+    for (int phase_index = 0; phase_index < 8; phase_index++) begin
+      for (int position = 0; position < 7; position++) begin
+        for (int length = 1; length <= 5; length++) begin
+          int hresetn_cycle;
+          int first_start;
+
+          // Core cycles up to the hclk edge that samples hresetn low
+          hresetn_cycle = 9 * (position + 2) / 4;
+          first_start = (hresetn_cycle > 7) ? hresetn_cycle - 7 : 0;
+          for (int core_start = first_start; core_start <= hresetn_cycle; core_start++) begin
+            int    phase;
+            int    start_cycle;
+            bit    dropped;
+            bit    acknowledged;
+            bit    found;
+            time   released;
+            string name;
+
+            // Phase of hclk against core_clk
+            repeat (7) @(posedge hclk);
+            phase = 30 + 139 * phase_index;
+            hclk_phase(phase);
+
+            // STATUS read, core reset, and hresetn followed by the LDB_WRITES read
+            released = 0;
+            acknowledged = 1'b0;
+            fork
+              ahb_single(1'b0, 12'h004, 32'h0, 1'b0);
+              begin
+                repeat (core_start) @(posedge core_clk);
+                core_reset(length);
+              end
+              begin
+                repeat (1 + position) @(posedge hclk);
+                #5;
+                hresetn = 1'b0;
+                @(posedge hclk);
+                dropped = dut.u_ahb.request && !dut.u_ahb.core_running &&
+                          !dut.u_ahb.acknowledge_seen;
+                #5;
+                hresetn = 1'b1;
+                model_policy = 10'h13F;
+                released = $time;
+                start_cycle = core_cycle;
+                ahb_single(1'b0, 12'h030, 32'h0, 1'b1);
+              end
+              begin
+                wait (released != 0);
+                repeat (6) begin
+                  @(posedge hclk);
+                  acknowledged |= dut.u_ahb.acknowledge_seen;
+                end
+              end
+            join
+
+            // Read after hresetn
+            name = $sformatf("phase %0d ps, hresetn in STATUS cycle %0d, core reset %0d from cycle %0d",
+                             phase, position, length, core_start);
+            hresetn_core_trials++;
+            hresetn_core_drops += dropped;
+            hresetn_core_acknowledged += dropped && acknowledged;
+            check({name, ": read after hresetn ends"},
+                  32'(xfer_done[0] && !$isunknown(xfer_resp[0])), 32'd1);
+            if (xfer_resp[0] === 1'b1) begin
+              hresetn_core_error++;
+            end else if (xfer_resp[0] === 1'b0) begin
+              hresetn_core_okay++;
+              found = 1'b0;
+              for (int cycle = start_cycle - 4; cycle <= core_cycle; cycle++) begin
+                if (history[cycle % HISTORY][12] == xfer_rdata[0]) begin
+                  found = 1'b1;
+                end
+              end
+              check($sformatf("%s: %h is an LDB_WRITES count from the read", name, xfer_rdata[0]),
+                    32'(found), 32'd1);
+              check({name, ": copy after hresetn"}, 32'(copy_time > released), 32'd1);
+              check({name, ": one capture between request and copy"}, 32'(copy_captures), 32'd1);
+              check({name, ": snapshot held an hclk period before the copy"},
+                    32'(copy_age >= 2500), 32'd1);
+            end
+          end
+        end
+      end
+    end
+    write_stream = 1'b0;
+    check("hresetn drops requests that the core acknowledges",
+          32'(hresetn_core_acknowledged > 0), 32'd1);
 
     // One-cycle core reset just after hclk first samples the acknowledge, with LDB_WRITES counting
     // in every cycle and a STATUS read pipelined behind. hclk never sees this reset, so the read
@@ -767,10 +907,8 @@ module regs_tb;
 
       // Phase of hclk against core_clk
       repeat (60) @(posedge core_clk);
-      @(posedge hclk);
       target = 10 + 37 * trial;
-      hclk_stretch = int'((64'(target) + 64'd1111 - ($time + 64'd1944) % 64'd1111) % 64'd1111);
-      @(posedge hclk);
+      hclk_phase(target);
 
       // Counter read with STATUS behind it, and the reset once hclk has seen the acknowledge
       start_cycle = core_cycle;
@@ -865,6 +1003,9 @@ module regs_tb;
              copies, either_okay, either_error, late_reset_okay, late_reset_error, $time);
     $display("core resets after the acknowledge: %0d of 30 trials failed",
              acknowledge_resets_failed);
+    $display("hresetn with core resets: %0d trials, %0d requests dropped in core reset, %0d of them acknowledged after hresetn, %0d OKAY %0d ERROR",
+             hresetn_core_trials, hresetn_core_drops, hresetn_core_acknowledged, hresetn_core_okay,
+             hresetn_core_error);
     $display("%0d passed, %0d failed", passed, failed);
     $finish(0);
   end
