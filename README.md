@@ -231,7 +231,8 @@ wrap at 0xFFFFFFFF), the four-state reset simulation after power-up and after a 
 domain in mid-traffic, the top-level bench at `BYPASS_DEPTH` 2 through a synchronizer model that
 takes a rising input one cycle late at random (`tests/bench/run_variants.sh`),
 `signoff run --only lock,design,bench,coverage,mutants` at both levels (with the clock-gate
-enable checker and the `test_mode` run in an extra bench), the tile through its clock tree with
+enable checker, the `test_mode` run and the `snapshot_reset` run, core resets at every core cycle
+of a register read, in an extra bench), the tile through its clock tree with
 its floorplan check, cell targets and a shift through its scan chain, the top through placement
 with its floorplan check and power feed points, and `signoff run --early` on both placed levels,
 then prints a pass and fail count. In a clean clone with an empty HOME at commit `8bc0c72` it gave 20 passed and 0 failed in about 33 minutes on 8 threads while a sign-off run shared the machine. R10's run took 24 minutes alone, and the extra bench and the depth-2 bench are new since, so CI stands above the 20 minutes that it should take. The top's smoke bench (`tests/unit/run_fpu_smoke.sh`) is left out for time; the sign-off bench covers the top.
