@@ -371,3 +371,17 @@ hard macros. Pictures are in this folder beside each record.
      - 3,469 (router, wire ECO stage)
      - n/a
      - n/a
+   * - R25
+     - both, ``make signoff`` in an empty build folder from ``117c740`` (M7 track keepouts at the
+       top's route stage; the register block's mended handshake, stage inputs as at ``91cf855``)
+       (``runs/r25_strap_keepouts.rst``)
+     - tile: sign-off PASS (+14.9 / +6.7 ps); top: routing clean at the route stage and after the
+       ECO, sign-off OPEN (setup on 26 endpoints; routing, drc and lvs pass), recorded; own checks
+       PASS but flat timing (top -14.4 ps)
+     - -26.3
+     - -191.2
+     - +1.3
+     - n/a
+     - 0 (router, sign-off routing and drc)
+     - 31,531
+     - 4,219

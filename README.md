@@ -8,7 +8,7 @@ five flags and subnormals in hardware. It is eight copies of one hardened lane t
 feeders, issue and result-bus control, a 64-entry load-data buffer on four SRAM macros and an
 AHB-Lite register block for the gating policy and activity counters.
 
-![The finished top (R21): eight tiles (grey) in two rows around the feeder spine, memories (yellow), spine cells (blue), flops (red) and clock cells (green)](runs/r21_top_final.png)
+![The finished top (R25): eight tiles (grey) in two rows around the feeder spine, memories (yellow), spine cells (blue), flops (red) and clock cells (green)](runs/r25_top_finished.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 review of the plan is `doc/design_review.rst`, and the notes for the core's integration team are
@@ -21,32 +21,32 @@ build folder of R16 (a clean clone's build, whose stages up to the top's routing
 their inputs had not changed), recorded in `runs/r17_closure.rst`, unless the row names another
 run. R13 is the run of release 1.0. R21 (`runs/r21_hold_swap.rst`) ran the top again from R17's
 timing ECO with the finish's hold swap and read the same figures apart from hold, as its row says.
-R23 (`runs/r23_full_eco_route.rst`) is the latest top layout with a sign-off report; the rows that
-name it take its figures.
+R25 (`runs/r25_strap_keepouts.rst`) is the latest run of both levels, from an empty build
+folder with the stage inputs of `91cf855`; the rows that name it take its figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 1111 ps at SS, 5% OCV, 35 ps uncertainty; hold at FF | sign-off PASS: setup +14.9 ps, hold +6.7 ps (FF) | R17 |
-| Core clock, top | same | sign-off: setup -2.7 ps (1 of 11,188 endpoints, `iss_fma0_src_a[3]` to `operand[10]_reg`; pending), hold +4.9 ps at FF (R21: setup -26.6 ps on 210 endpoints, hold +3.6 ps) | R23 |
+| Core clock, tile | 1111 ps at SS, 5% OCV, 35 ps uncertainty; hold at FF | sign-off PASS: setup +14.9 ps, hold +6.7 ps (FF) | R25 (as R17) |
+| Core clock, top | same | sign-off: setup -26.3 ps (26 of 11,194 endpoints from `iss_fma1_src_c[3]`, worst into `error_events[2]_reg`; pending), hold +1.3 ps at FF (R23: setup -2.7 ps on 1 endpoint, hold +4.9 ps) | R25 |
 | Port registers' clock | within 55.6 ps of the mean | tile 27.1 ps (R14); top 36.2 ps at SS (R13: 89.1 ps before the clock-stage change) | R17 |
-| Tile and spine clock | within 30 ps at SS | tile registers 9.1 ps before the spine's at SS (0.9 ps at FF), mean arrivals on the routed parasitics; flat timing passes (setup crossing +1.8 ps, top +3.9 ps; hold crossing +3.9 ps, top +4.2 ps) | R23, `scripts/flat_timing.sh` |
-| Placed cells | about 210,000 | 233,631 routed: 8 x 25,271 tile cells and 31,463 top cells | R17, `scripts/check_targets.py` |
+| Tile and spine clock | within 30 ps at SS | tile registers 9.1 ps before the spine's at SS (0.9 ps at FF, R17), mean arrivals on the routed parasitics; flat timing: setup crossing +11.9 ps, top -14.4 ps (pending); hold crossing +9.9 ps, top +1.3 ps | R25, `scripts/flat_timing.sh` |
+| Placed cells | about 210,000 | 233,699 routed: 8 x 25,271 tile cells and 31,531 top cells | R25, `scripts/check_targets.py` |
 | Tile cells | about 24,000 placed | 25,271 routed (24,106 at placement in R01) | R17 |
-| Top own cells | about 18,000 placed (limit 36,000) | 31,463 routed | R17 |
+| Top own cells | about 18,000 placed (limit 36,000) | 31,531 routed | R25 |
 | Tile starting utilization | 62% | 61.95% | R01 |
 | Tile outline | 2:1, pins on one long edge; at most 5,197.1 um2 | 102.384 x 50.760 um (5,197.0 um2), all pins north on M5 | R01, sign-off goals R17 |
 | Top outline | about 3:1; at most 62,270.7 um2 | 425.520 x 146.340 um (62,270.6 um2, 2.91:1) | R05, sign-off goals R17 |
 | Channels between tiles | at most 10 um | 3.888 um | `scripts/check_floorplan_top.tcl` |
 | Sustained throughput | 4.0 results per cycle | 4.0 (`FIGURE results_per_cycle`) | sign-off bench, R17 |
 | Latency | FMA 5, add 3, accumulation spacing 2 | checked cycle-exactly by the bench | sign-off bench, R17 |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 100% | sign-off coverage, R17 |
+| Coverage | 90% of lines and branches | tile 100% and 100%; top lines 100%, branches 97.9% by the main bench alone, which binds at a release | sign-off coverage, R25 |
 | Mutants | bars of the limits | tile pass (29 of 30 and control 20 of 20 in R16); top 29 of 30, control 20 of 20 (with the clock-gate enable checker in an extra bench; by the main bench alone, which binds at a release, control 60% at the tile and 75% at the top in R17) | sign-off mutants, R17 |
-| Flops behind clock gates | at least 92% | 98.96% (17,350 of 17,533) | R17, `scripts/check_targets.py` on the routed netlists |
-| SLVT share | at most 35% | 2.92% over both levels (6,820 of 233,631) | R17, `scripts/check_targets.py` |
-| Idle power | at most 15% of full load | 7.25% (estimate): 6.87 of 94.73 mW at SS | R17, `scripts/power_activity.sh` on the routed tile and top with their SPEF |
-| Scalar power | at most 30% of full load | 16.24% (estimate): 15.39 of 94.73 mW at SS | same |
+| Flops behind clock gates | at least 92% | 98.94% (17,350 of 17,536) | R25, `scripts/check_targets.py` on the routed netlists |
+| SLVT share | at most 35% | 2.62% over both levels (6,131 of 233,699) | R25, `scripts/check_targets.py` |
+| Idle power | at most 15% of full load | 7.29% (estimate) of 94.87 mW at SS | R25, `scripts/power_activity.sh` on the routed tile and top with their SPEF |
+| Scalar power | at most 30% of full load | 16.26% (estimate) of 94.87 mW at SS | same |
 | Static IR drop | 3% per rail (top 2%, tile 1%) | tile VDD 0.26%, VSS 0.23% (R14); top VDD 1.34%, VSS 1.44% | R17 |
-| Scan | full scan, chains by location | tile 1 chain of 1,714; top 9 chains, 17,533 flops; every chain shifts in simulation of the finished top | R17, `scripts/check_scan.sh` |
+| Scan | full scan, chains by location | tile 1 chain of 1,714; top 9 chains, 17,536 flops; every chain shifts in simulation of the finished top | R25, `scripts/check_scan.sh` |
 
 Figures on placement parasitics are estimates, and so is any figure that rests on the SRAM
 macro's typical-only timing view. The power figures come from gate-level simulation of the bench's
@@ -58,7 +58,7 @@ is given beside them and not counted; their view is typical only, so the ratios 
 ## Status and release 1.0
 
 The design is **not signed off**. Release 1.0 is commit `a5a778d` (tag `v1.0`), made by run R13
-(`runs/r13_release.rst`). The latest run with sign-off reports of both levels is R23 (below). R21
+(`runs/r13_release.rst`). The latest run of both levels is R25 (below). R21
 (`runs/r21_hold_swap.rst`) was `make signoff THREADS=14` at `72e398f` in the build folder of R16
 to R20, 51 minutes, in which the top ran from its wire ECO (off, a pass-through) on, over R17's
 timing ECO:
@@ -92,16 +92,28 @@ timing ECO:
   and LVS fail on 11 north and south port nets whose long M7 wires run too close to supply straps
   over the tiles; every other check passes. Own checks all pass, flat timing included (crossing
   +1.8 ps, top +3.9 ps; R21 -11.3 and -21.1 ps).
+- R25 (`runs/r25_strap_keepouts.rst`): `make signoff THREADS=14` in an empty build folder, with
+  the stage inputs of `91cf855` (the register block's mended handshake, issue 25). The top's route
+  stage blocks the 345 M7 tracks that lie within 0.072 um of a supply strap, and the top routed
+  with no violation at the route stage and after the ECO, which met no DRT-1231 (77 minutes).
+  Tile **SIGNOFF PASS** (+14.9 / +6.7 ps). Top **SIGNOFF OPEN**, 28 checks passed, routing, DRC
+  and LVS among them; only slack is open: setup -26.3 ps at SS on 26 endpoints from
+  `iss_fma1_src_c[3]`, hold +1.3 ps at FF. Own checks pass but flat timing, whose top setup reads
+  -14.4 ps on the same worst path (crossing +11.9 ps). The whole run took 4 hours 34 minutes.
 - `make handoff` last ran on R17's databases (both levels PASS); R21's differ from R17's in six
   cells' threshold flavour and were not handed off again. `signoff run --release` on the tile
   fails only the control-mutant bar (13 of 20 by the main bench, bar 70%), as in R13.
 
 ## Open items
 
-- `signoff/pending` lists what the sign-off command finds unmet at the top. Setup on the issue
-  ports: -2.7 ps at SS on one endpoint in R23, whose capture register is RVT behind a path that is
-  SLVT throughout; the finish now swaps such capture registers to LVT (`cffa924`, not yet run in a
-  stage). Before R23
+- `signoff/pending` lists what the sign-off command and the flat timing find unmet at the top.
+  Setup on the issue ports: -26.3 ps at SS on 26 endpoints in R25. The worst,
+  `error_events[2]_reg`, is clocked 91.4 ps before the port budget's reference register, because
+  it hangs on the register block's clock subtree, which the clock stage balanced on placement
+  parasitics only; the next step is to balance that subtree with the rest of the tree at the clock
+  stage. The other 25 are operand registers of the FMA1 c feeder behind a long select wire. The
+  finish's LVT capture-register swap ran in a stage for the first time in R25 (116 registers,
+  -42.63 -> -27.82 ps in the flow's view). R23 read -2.7 ps on one endpoint. Before R23
   (-26.6 ps at SS, R17): the worst paths run from the port through the select decode and
   its buffer tree to the AND-OR mux of the operand feeder, SLVT throughout after the finish's
   threshold swap; the common clock path from the port to the tree's first branch (about 200 ps)
@@ -127,29 +139,29 @@ timing ECO:
   cause is not known; the stage's answer (remove the named pin's nets and route again) did not
   converge there. Since `f3b3a59` the top's ECO removes every signal wire at the first DRT-1231
   and routes the top again along its global routes (R23: no second stop, 150 minutes).
-- Routing at the top (R23): 31 router violations, 43 at sign-off's routing check, 11 DRC markers
-  in the windows that the deck ran and 2 LVS shorts, all on 11 north and south port nets whose M7
-  wires over a tile row run on a track within the tech LEF's 0.072 um of a 0.544 um supply strap,
-  and drop to M6 inside the tile's outline. The route stage's global routes put them there (R22's
-  route stage left 28 on the same kind of nets). The wire ECO stage now routes the nets that the
-  ECO's report names again with those tracks blocked (`cffa924`). In R24 its fresh session
-  counted 3,478 violations after the first iteration (2,761 M1 and 703 M2 metal spacing away
-  from those nets, which the ECO's own session had not counted) and stayed at 3,469 through 20
-  iterations, so it is off again; the route stage does not block those tracks either. R24 was
-  stopped at the session's end with no finish, so the finish's LVT capture-register swap
-  (`cffa924`) has run only as a probe on R23's database (-3.53 -> +1.19 ps in the flow's view),
-  never in a stage or at sign-off.
-- Flat timing passes in R23 (setup crossing +1.8 ps, top +3.9 ps; hold crossing +3.9 ps, top
-  +4.2 ps). In R21 the crossing from `fma_op_e1` into the tiles read -11.3 ps, with its launch
-  register below a 34.8 ps skew buffer of the clock stage's port-register balancing; that margin
-  is thin, and no clock-stage change was made for it.
+- Routing at the top: R23 left 31 router violations, 11 DRC markers and 2 LVS shorts on 11 port
+  nets whose M7 wires ran on a track within the tech LEF's 0.072 um of a 0.544 um supply strap.
+  Since `117c740` the route stage blocks those tracks, and R25 routed clean, with routing, DRC (in
+  the 129 of the die's 645 windows that the deck ran) and LVS passing at sign-off. The wire ECO
+  stage's reroute of the ECO's violation nets with the same blockages (`cffa924`, run in R24) is no
+  longer needed; it stays in `flow/layers.tcl` and is off at the top (`layers_violations 0` in
+  `flow/sauger_fpu/layers_pre.tcl`).
+- The ECO met no DRT-1231 in R25, so its full reroute (`f3b3a59`) did not run.
+- Flat timing fails in R25 on the top's setup (-14.4 ps, the slack row's worst path), and passes
+  elsewhere (setup crossing +11.9 ps; hold crossing +9.9 ps, top +1.3 ps). R23 passed (crossing
+  +1.8 ps, top +3.9 ps). In R21 the crossing from `fma_op_e1` into the tiles read -11.3 ps, with
+  its launch register below a 34.8 ps skew buffer of the clock stage's port-register balancing.
+- The top's hold at FF is +1.3 ps at sign-off in R25 (R23 +4.9 ps), and the finish's hold swap left
+  two scan inputs under 3 ps in the flow's view (`operand[2302]_reg/SI` 1.33 ps).
+- The top's main bench reaches 97.9% of branches in R25 (bar 90%); the branches that it leaves were
+  not listed.
 - At a release only the main bench counts for the mutants, and there the tile's control mutants
   stand at 13 of 20 (65%, bar 70%, R13): the clock-gate enable checker reaches into the design,
   which the main bench may not do, so it runs in an extra bench, which counts for the normal
   sign-off (20 of 20) but not at a release. Read from the RTL, the seven survivors change only
   when internal stage registers load, which reaches no output; the command's proof did not settle
   them within its time.
-- The top's own cell count (31,463 routed, R17) is far above the plan's 18,000.
+- The top's own cell count (31,531 routed, R25) is far above the plan's 18,000.
 - The design review lists the select change (row 21); the RTL changed after the freeze at
   `c06a996` only there.
 - Own checks (`scripts/`) and how each was seen to fail: `check_scan.sh` (a rewired SI, a tied
@@ -216,7 +228,9 @@ detailed route). In R17 the top's ECO took 83 minutes (79 of them detailed routi
 its finish 4 and its sign-off 22. In R22, from a clean clone, the tile took 26 minutes to build and 14 to sign
 off, the top's stages up to its clock tree 13, and its route stage, now with resistance-aware
 global routing, 120 (peak 34.6 GB); its ECO ran 130 minutes, through four detailed routes that
-DRT-1231 stopped, before it failed.
+DRT-1231 stopped, before it failed. R25, from an empty build folder, took 4 hours 34 minutes: the tile 29 minutes
+to build and 16 to sign off, the top 208 to build (routing 103, ECO 77, peak 27.6 GB) and 31 to
+sign off.
 The sign-off configurations name `build/`, so the target
 signs off only with the default `BUILD_DIR`.
 
