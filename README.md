@@ -240,8 +240,8 @@ The test command is
 
     make test
 
-It runs the reference model's tests, the unit benches (the register block's with the counters'
-wrap at 0xFFFFFFFF), the four-state reset simulation after power-up and after a reset of each
+It runs the reference model's tests, the unit benches (the register block's with core and `hclk`
+resets during reads and the counters' wrap at 0xFFFFFFFF), the four-state reset simulation after power-up and after a reset of each
 domain in mid-traffic, the top-level bench at `BYPASS_DEPTH` 2 through a synchronizer model that
 takes a rising input one cycle late at random (`tests/bench/run_variants.sh`),
 `signoff run --only lock,design,bench,coverage,mutants` at both levels (with the clock-gate
