@@ -111,15 +111,18 @@ Excerpt of the top's ``release/summary.txt``::
 
 The worst sign-off path (``timing/func/SS/setup.rpt``) runs from ``iss_fma1_src_c[3]`` through the
 source decode and its select buffers to the protocol-error logic and ``error_events[2]_reg``.
-That register's clock arrives at 423.7 ps at SS, 91.4 ps before the port budget's reference
-register (``operand[256]_reg``, 515.1 ps), because it hangs on the register block's subtree
-(``clkbuf_regs_0_core_clk``) below the clock stage's delay buffer ``clk_port_early_4_buf``. On
+Its clock hangs on the register block's subtree (``clkbuf_regs_0_core_clk``), below the clock
+stage's delay buffer ``clk_port_early_4_buf``, and splits from the port budget's reference
+register (``operand[256]_reg``) at ``clk_tree_buf``, 189 ps into the tree. At the late arrival,
+its clock comes at 478.6 ps and the reference's at 515.1 ps, so it is 36.5 ps early (a probe on
+R25's finished database, outside the flow). The setup check takes its early arrival for the
+capture edge, 423.7 ps with the 5% derate and the early source latency, 91.4 ps before the
+reference's late launch edge. On
 placement parasitics the clock stage found groups of port registers early 37 times (20.1 to
 71.3 ps before the mean), 19 of them directly below the subtree's buffers and 18 below an earlier
-delay buffer, and put a BUFx4 in front of each. The registers' mean was then 423.8 ps. On the
-routes the reference register's clock came at 515.1 ps, while ``error_events[2]_reg``'s stayed at
-423.7 ps. The other 25 endpoints are operand registers of the FMA1 c feeder (``operand[1420]_reg``
-to ``[1438]_reg``, -16.6 ps at worst), where the select net's last wire into the AND-OR mux takes
+delay buffer, and put a BUFx4 in front of each. Of the six ``error_events`` registers, [2] and [5]
+(+4.2 ps) have the least slack, both at 478.6 ps. The other 25 endpoints are operand registers
+of the FMA1 c feeder (``operand[1420]_reg`` to ``[1438]_reg``, -16.6 ps at worst), where the select net's last wire into the AND-OR mux takes
 most of 159 ps. The flat timing's worst top path is the same as the sign-off's.
 
 What R25 shows: the keepouts took the top's routing to zero violations at the route stage and

@@ -108,10 +108,10 @@ timing ECO:
 
 - `signoff/pending` lists what the sign-off command and the flat timing find unmet at the top.
   Setup on the issue ports: -26.3 ps at SS on 26 endpoints in R25. The worst,
-  `error_events[2]_reg`, is clocked 91.4 ps before the port budget's reference register, because
-  it hangs on the register block's clock subtree, which the clock stage balanced on placement
-  parasitics only; the next step is to balance that subtree with the rest of the tree at the clock
-  stage. The other 25 are operand registers of the FMA1 c feeder behind a long select wire. The
+  `error_events[2]_reg`, hangs on the register block's clock subtree and is clocked 36.5 ps before
+  the port budget's reference register at the late arrival; the setup check takes its early
+  arrival, with the derate and the early source latency, 54.9 ps earlier still; the next step is to
+  balance that subtree with the rest of the tree on routed parasitics at the clock stage. The other 25 are operand registers of the FMA1 c feeder behind a long select wire. The
   finish's LVT capture-register swap ran in a stage for the first time in R25 (116 registers,
   -42.63 -> -27.82 ps in the flow's view). R23 read -2.7 ps on one endpoint. Before R23
   (-26.6 ps at SS, R17): the worst paths run from the port through the select decode and
