@@ -6,8 +6,11 @@ folders, started at 22:40 at ``117c740``. ``9ef751f`` (the AHB slave's six settl
 ``hresetn``) was committed before the top's synthesis read the RTL, and the later commits up to
 ``91cf855`` changed only documents, benches, the README and, in ``signoff/sauger_fpu.toml``, the
 extra bench's plusargs and a waiver's reason, all before the top's sign-off read them. Every stage
-input that the build recorded matches ``91cf855``. The tile's sign-off ran at ``117c740``'s files.
-Every figure here comes from R25's logs, stage reports, sign-off reports and own-check logs.
+input that the build recorded matches ``91cf855``. The tile's sign-off (23:09 to 23:26), whose
+bench is the top-level bench on the whole RTL, read the RTL of ``9ef751f`` and the top-level
+bench while it was being extended for issue 25, before ``2f5d20e``; the tile's figures equal
+R23's. Every figure here comes from R25's logs, stage reports, sign-off reports and own-check
+logs, apart from the one that names a probe.
 
 What changed
 ------------
