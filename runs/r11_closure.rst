@@ -1,8 +1,8 @@
 R11: closure pass on both levels
 ================================
 
-R11 rebuilds both levels with the fixes of the closure issue: the tile from its clock tree, the
-top from synthesis. Figures are at SS with 5% derates and 35 ps uncertainty, hold at FF, unless a
+R11 rebuilds both levels with the closure fixes: the tile from its clock tree, the top from
+synthesis. Figures are at SS with 5% derates and 35 ps uncertainty, hold at FF, unless a
 line says otherwise. The analysis runs named below were made on copies of R10b's databases.
 
 Why

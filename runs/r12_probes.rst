@@ -58,6 +58,6 @@ parasitics) or building the ungated tree's levels by hand, as for the lane gates
 Not run
 -------
 
-No routing, ECO, finish or sign-off of the top; no flat timing, scan or power run. The tracker's
-note that a view must be written one corner a session was checked against ``flow/views.tcl`` and
-the Makefile, which already do so.
+No routing, ECO, finish or sign-off of the top; no flat timing, scan or power run. The rule that
+each corner's view is written in a tool session of its own was checked against
+``flow/views.tcl`` and the Makefile, which already do so.

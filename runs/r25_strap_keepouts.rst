@@ -8,9 +8,9 @@ folders, started at 22:40 at ``117c740``. ``9ef751f`` (the AHB slave's six settl
 extra bench's plusargs and a waiver's reason, all before the top's sign-off read them. Every stage
 input that the build recorded matches ``91cf855``. The tile's sign-off (23:09 to 23:26), whose
 bench is the top-level bench on the whole RTL, read the RTL of ``9ef751f`` and the top-level
-bench while it was being extended for issue 25, before ``2f5d20e``; the tile's figures equal
-R23's. Every figure here comes from R25's logs, stage reports, sign-off reports and own-check
-logs, apart from the one that names a probe.
+bench while its core-reset tests of the snapshot handshake were being added, before
+``2f5d20e``; the tile's figures equal R23's. Every figure here comes from R25's logs, stage
+reports, sign-off reports and own-check logs, apart from the one that names a probe.
 
 What changed
 ------------
@@ -23,7 +23,7 @@ free. The route stage now blocks each such track before global routing
 They stay through the timing ECO and the finish removes them before its checkpoint. A probe on
 R25's ``3_pdn.odb`` placed and removed the 345 blockages and found none over a pin.
 
-The register block's RTL changed for issue 25 (``117c740``, ``9ef751f``), so the top was built
+The register block's snapshot handshake changed (``117c740``, ``9ef751f``), so the top was built
 from synthesis on. The tile's RTL did not change.
 
 The top's stages

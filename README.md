@@ -93,7 +93,7 @@ timing ECO:
   over the tiles; every other check passes. Own checks all pass, flat timing included (crossing
   +1.8 ps, top +3.9 ps; R21 -11.3 and -21.1 ps).
 - R25 (`runs/r25_strap_keepouts.rst`): `make signoff THREADS=14` in an empty build folder, with
-  the stage inputs of `91cf855` (the register block's mended handshake, issue 25). The top's route
+  the stage inputs of `91cf855` (the register block's mended snapshot handshake). The top's route
   stage blocks the 345 M7 tracks that lie within 0.072 um of a supply strap, and the top routed
   with no violation at the route stage and after the ECO, which met no DRT-1231 (77 minutes).
   Tile **SIGNOFF PASS** (+14.9 / +6.7 ps). Top **SIGNOFF OPEN**, 28 checks passed, routing, DRC
@@ -223,8 +223,8 @@ to build and 15 to sign off, the top 151 minutes to build (routing 79, ECO 54) a
 and the own checks 37 minutes beside the top's sign-off. R14 took 4 hours 39 minutes: the top's
 routing 104 minutes and its ECO, which now repairs setup and routes again the nets of every cell
 that it changed and of their neighbours, 87. In R16 the top's routing took 97 minutes, and its ECO
-had run over three hours when the session's stop ended it (two DRT-1231 retries, each a full
-detailed route). In R17 the top's ECO took 83 minutes (79 of them detailed routing, peak 27.4 GB),
+had run over three hours when it was stopped (two DRT-1231 retries, each a full detailed
+route). In R17 the top's ECO took 83 minutes (79 of them detailed routing, peak 27.4 GB),
 its finish 4 and its sign-off 22. In R22, from a clean clone, the tile took 26 minutes to build and 14 to sign
 off, the top's stages up to its clock tree 13, and its route stage, now with resistance-aware
 global routing, 120 (peak 34.6 GB); its ECO ran 130 minutes, through four detailed routes that
@@ -285,9 +285,9 @@ edge at the pin.
 
 ## RTL freeze
 
-The RTL was frozen at commit `c06a996`. In R11 one change went in with the closure issue as its
-reason: the operand selects decode the source field alone, without the issue valid (design
-review row 21, commit `6a35101`); the specification and the bench follow it, and the bench's
+The RTL was frozen at commit `c06a996`. In R11 one change went in for the top's timing closure:
+the operand selects decode the source field alone, without the issue valid (design review row
+21, commit `6a35101`); the specification and the bench follow it, and the bench's
 twelve runs pass. The tile's scan-mapped cell area from synthesis is 3,096.2 um2 (1,714 SDFHx1
 flops), which at 62% starting utilization with taps and clock gates gives the tile outline of
 102.384 x 50.760 um, and the top's outline of 425.520 x 146.340 um follows from four tile columns
