@@ -18,15 +18,18 @@ endef
 # Steps side by side
 # release_quiet is one step as shell text, with its output to its log only. release_beside runs
 # shell text of such steps in the background while a step runs in the foreground, on the console
-# and to its log; the recipe line ends when both have ended. A failing step stops none of them.
+# and to its log; the recipe line ends when both have ended. With no side threads
+# (RELEASE_SIDE_THREADS=0) the quiet steps run after the foreground step instead. A failing step
+# stops none of them.
 release_quiet = start=$$SECONDS; { $(2); } > $(RELEASE_DIR)/$(1).log 2>&1; \
   echo "$$? $$((SECONDS - start))" > $(RELEASE_DIR)/$(1).status
 
 define release_beside
-	@echo "== release $(strip $(2)), beside: $(strip $(3))"
-	@( $(1) ) & \
+	@echo "== release $(strip $(2)), $(if $(RELEASE_SERIAL),then,beside): $(strip $(3))"
+	@$(if $(RELEASE_SERIAL),,( $(1) ) & )\
 	start=$$SECONDS; { $(4); } 2>&1 | tee $(RELEASE_DIR)/$(strip $(2)).log; \
-	  echo "$${PIPESTATUS[0]} $$((SECONDS - start))" > $(RELEASE_DIR)/$(strip $(2)).status; wait
+	  echo "$${PIPESTATUS[0]} $$((SECONDS - start))" > $(RELEASE_DIR)/$(strip $(2)).status; \
+	  $(if $(RELEASE_SERIAL),$(1),wait)
 
 endef
 
@@ -76,29 +79,55 @@ define release_summary
 	! grep -qvE '^release .{24} PASS ' summary.txt
 endef
 
-# make signoff: a whole release run from the current checkout
-# The tile is built first on all threads. Its sign-off then runs on RELEASE_SIDE_THREADS beside
-# the top's build, and the project's own checks run on them beside the top's sign-off, so the
-# foreground steps have THREADS minus RELEASE_SIDE_THREADS. Each build's thread count is fixed
-# by these two settings, so a run repeats. R13, on 14 threads from a clean checkout, took 3 hours
-# 34 minutes: the tile 27 minutes to build, the top 151 (routing 79, ECO 54), the top's sign-off
-# 24 and the own checks 37 beside it.
-RELEASE_SIDE_THREADS ?= 4
-RELEASE_MAIN_THREADS = $(shell echo $$(( $(THREADS) - $(RELEASE_SIDE_THREADS) )))
+# Thread counts of the release run
+# make signoff runs on RELEASE_THREADS: THREADS where it is given (on the command line or in the
+# environment), otherwise 14, the count of the recorded release runs, so that a plain make signoff
+# repeats their figures (the builds repeat exactly at a fixed thread count). The tile is built on
+# all of them. Its sign-off then runs on RELEASE_SIDE_THREADS beside the top's build, and the
+# project's own checks on them beside the top's sign-off, so the top's build and sign-off have the
+# rest. RELEASE_SIDE_THREADS defaults to 4 from 8 threads up and to half the threads below that;
+# at 0 (the default on one thread) nothing runs beside, and the tile's sign-off and the own checks
+# run on all threads after the top's build and sign-off. The steps' environment has THREADS set
+# to RELEASE_THREADS.
+RELEASE_THREADS := $(if $(filter file default undefined,$(origin THREADS)),14,$(THREADS))
+signoff release-plan: THREADS = $(RELEASE_THREADS)
+ifndef RELEASE_SIDE_THREADS
+RELEASE_SIDE_THREADS := $(shell t='$(RELEASE_THREADS)'; { [ "$$t" -ge 8 ] && echo 4 || echo $$(( t / 2 )); } 2> /dev/null)
+endif
+RELEASE_SERIAL = $(filter 0,$(RELEASE_SIDE_THREADS))
+RELEASE_MAIN_THREADS = $(shell { echo $$(( $(RELEASE_THREADS) - $(RELEASE_SIDE_THREADS) )); } 2> /dev/null)
+RELEASE_SIDE_JOBS = $(if $(RELEASE_SERIAL),$(RELEASE_THREADS),$(RELEASE_SIDE_THREADS))
 RELEASE_OWN_CHECKS = scan reset_x flat_timing targets power
 
+# The settings are checked before anything runs: whole numbers, at least one thread, and side
+# threads either none or fewer than all.
+define release_check
+	@t='$(RELEASE_THREADS)'; s='$(RELEASE_SIDE_THREADS)'; \
+	[[ "$$t" =~ ^[1-9][0-9]*$$ ]] || { echo "release: THREADS must be a whole number above 0, not '$$t'"; exit 1; }; \
+	[[ "$$s" =~ ^[0-9]+$$ ]] || { echo "release: RELEASE_SIDE_THREADS must be a whole number, not '$$s'"; exit 1; }; \
+	[ "$$s" -eq 0 ] || [ "$$s" -lt "$$t" ] || \
+	  { echo "release: RELEASE_SIDE_THREADS ($$s) must be 0 or fewer than THREADS ($$t)"; exit 1; }
+endef
+
+# make release-plan: the thread counts that make signoff would use, after the same check
+release-plan:
+	$(release_check)
+	@echo "release threads $(RELEASE_THREADS): tile build $(RELEASE_THREADS), top build and sign-off $(RELEASE_MAIN_THREADS), tile sign-off and own checks $(RELEASE_SIDE_JOBS) $(if $(RELEASE_SERIAL),after them,beside them)"
+
+# make signoff: a whole release run from the current checkout
 signoff:
+	$(release_check)
 	@rm -rf $(RELEASE_DIR)
 	@mkdir -p $(RELEASE_DIR)
-	@[ $(RELEASE_MAIN_THREADS) -ge 1 ] || { echo "release: THREADS must exceed RELEASE_SIDE_THREADS"; false; }
-	$(call release_step,build_sauger_tile,$(call release_build,sauger_tile,$(THREADS)))
-	$(call release_beside,$(call release_quiet,signoff_sauger_tile,$(call release_signoff,sauger_tile,$(RELEASE_SIDE_THREADS))),\
+	@echo "release threads $(RELEASE_THREADS): tile build $(RELEASE_THREADS), top build and sign-off $(RELEASE_MAIN_THREADS), tile sign-off and own checks $(RELEASE_SIDE_JOBS) $(if $(RELEASE_SERIAL),after them,beside them)" | tee $(RELEASE_DIR)/threads.txt
+	$(call release_step,build_sauger_tile,$(call release_build,sauger_tile,$(RELEASE_THREADS)))
+	$(call release_beside,$(call release_quiet,signoff_sauger_tile,$(call release_signoff,sauger_tile,$(RELEASE_SIDE_JOBS))),\
 	  build_sauger_fpu,signoff_sauger_tile,$(call release_build,sauger_fpu,$(RELEASE_MAIN_THREADS)))
 	$(call release_beside,$(call release_quiet,scan,BUILD_DIR=$(BUILD_DIR) scripts/check_scan.sh sauger_fpu $(BUILD_DIR)/sauger_fpu/7_finish.v $(BUILD_DIR)/sauger_tile/7_finish.v); \
 	  $(call release_quiet,reset_x,BUILD_DIR=$(BUILD_DIR) scripts/check_reset_x.sh); \
-	  $(call release_quiet,flat_timing,BUILD_DIR=$(BUILD_DIR) THREADS=$(RELEASE_SIDE_THREADS) scripts/flat_timing.sh); \
+	  $(call release_quiet,flat_timing,BUILD_DIR=$(BUILD_DIR) THREADS=$(RELEASE_SIDE_JOBS) scripts/flat_timing.sh); \
 	  $(call release_quiet,targets,python3 scripts/check_targets.py $(BUILD_DIR)/sauger_fpu/7_finish.v --macro sauger_tile=$(BUILD_DIR)/sauger_tile/7_finish.v); \
-	  $(call release_quiet,power,BUILD_DIR=$(BUILD_DIR) THREADS=$(RELEASE_SIDE_THREADS) scripts/power_activity.sh),\
+	  $(call release_quiet,power,BUILD_DIR=$(BUILD_DIR) THREADS=$(RELEASE_SIDE_JOBS) scripts/power_activity.sh),\
 	  signoff_sauger_fpu,$(RELEASE_OWN_CHECKS),$(call release_signoff,sauger_fpu,$(RELEASE_MAIN_THREADS)))
 	$(release_summary)
 
@@ -116,4 +145,4 @@ export HANDOFF_RUN $(foreach level,$(LEVELS),HANDOFF_CORNERS_$(level) HANDOFF_MA
 handoff: | $(LIB_COPIES)
 	BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) OPENROAD="$(OPENROAD)" flow/handoff.sh $(LEVELS)
 
-.PHONY: signoff handoff
+.PHONY: signoff release-plan handoff

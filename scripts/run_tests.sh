@@ -49,6 +49,9 @@ step "reset x check" env BUILD_DIR="$build" bash scripts/check_reset_x.sh
 # Top-level bench at bypass depth 2 with late releases in the synchronizers
 step "bench variants" env BUILD_DIR="$build" THREADS="$threads" bash tests/bench/run_variants.sh
 
+# Thread plan and settings check of the release run (make signoff)
+step "release thread plan" bash scripts/check_release_plan.sh
+
 # Sign-off function checks at both levels
 step "signoff lock" signoff lock
 for level in sauger_tile sauger_fpu; do
