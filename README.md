@@ -175,7 +175,8 @@ timing ECO:
   deleted), the counter wrap test (a saturating counter), the bypass-depth-2 bench (the bench
   model at depth 1), the release-jitter run (without its plusarg) and the gate-enable checker
   (the surviving mutants) in R11; the hand-off read-back (a changed GDS, a removed LEF pin, SPEF
-  net or Liberty pin, a wrong outline).
+  net or Liberty pin, a wrong outline); `check_release_plan.sh` (the side threads' default fixed
+  at 4, and the release count taken from the Makefile's default of 4).
 
 ## Tools
 
@@ -199,10 +200,11 @@ pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms
     make power-sources                the top's bump feed points for sign-off (after a grid change)
     make signoff                      release run: both levels rebuilt to GDS with their ECOs,
                                       sign-off at each level and the own checks, one line each
+    make release-plan                 the release run's thread counts, after its settings check
     make handoff                      hand-off views of both levels under build/handoff
 
 Each stage writes a checkpoint under `build/LEVEL/` and reruns only when the content of its
-inputs changes. `THREADS` sets the thread count (default 4), and `VIEW_SOURCE` the tile
+inputs changes. `THREADS` sets the thread count (default 4; 14 for `make signoff`, below), and `VIEW_SOURCE` the tile
 checkpoint that its views are written from (default `7_finish`). The tile finishes from its
 timing ECO and the top from its wire ECO (`6_layers`, which starts from the timing ECO;
 `FINISH_SOURCE=6_route` skips both). The finish swaps cells of the slowest setup paths to SLVT
@@ -213,10 +215,17 @@ a few cells (about 70 minutes on 12 threads in R11), so the top's ECO acts only 
 timing ECOs included, runs `signoff run signoff/LEVEL.toml --record` at each level with its report
 in `build/signoff/LEVEL`, and runs the project's own checks: the scan shift simulation of all nine
 chains in the finished top, the four-state reset simulation, flat timing, the cell and gating
-targets and the power ratios. The tile's sign-off runs beside the top's build, and the own checks
-beside the top's sign-off, on `RELEASE_SIDE_THREADS` (default 4); the tile's build has all
-`THREADS` and the top's build and sign-off the rest, so each build's thread count is fixed by the
-two settings. A step that fails does not stop the ones after it. The run ends with one line per
+targets and the power ratios. It runs on 14 threads, the count of the recorded release runs, unless
+`THREADS` is given on the command line or in the environment, so that a plain `make signoff`
+repeats their figures; the builds repeat exactly at a fixed thread count. The tile's build has all
+of them. The tile's sign-off runs beside the top's build, and the own checks beside the top's
+sign-off, on `RELEASE_SIDE_THREADS` (default 4 from 8 threads up and half the threads below), and
+the top's build and sign-off have the rest, so each build's thread count is fixed by the two
+settings. With `RELEASE_SIDE_THREADS=0` (the default on one thread) nothing runs beside: the
+tile's sign-off and the own checks run on all threads after the top's build and its sign-off. The
+settings are checked first: a count that is not a whole number, or side threads that leave the
+top none, stop the run before anything is built. `make release-plan` prints the thread counts
+after the same check. A step that fails does not stop the ones after it. The run ends with one line per
 level and check (PASS, OPEN or FAIL with its main figure), also kept in
 `build/release/summary.txt`, and make exits non-zero unless every line passes. R13, the first clean-checkout run, took 3 hours 34 minutes on 14 threads: the tile 27 minutes
 to build and 15 to sign off, the top 151 minutes to build (routing 79, ECO 54) and 24 to sign off,
@@ -246,7 +255,10 @@ domain in mid-traffic, the top-level bench at `BYPASS_DEPTH` 2 through a synchro
 takes a rising input one cycle late at random (`tests/bench/run_variants.sh`),
 `signoff run --only lock,design,bench,coverage,mutants` at both levels (with the clock-gate
 enable checker, the `test_mode` run and the `snapshot_reset` run, core resets at every core cycle
-of a register read, in an extra bench), the tile through its clock tree with
+of a register read, in an extra bench), the release run's thread plan and settings check
+(`scripts/check_release_plan.sh`: `make release-plan` for 13 settings and for `THREADS` from the
+environment, the split compared with the expected one and the refused settings refused), the
+tile through its clock tree with
 its floorplan check, cell targets and a shift through its scan chain, the top through placement
 with its floorplan check and power feed points, and `signoff run --early` on both placed levels,
 then prints a pass and fail count. In a clean clone with an empty HOME at commit `8bc0c72` it gave 20 passed and 0 failed in about 33 minutes on 8 threads while a sign-off run shared the machine. R10's run took 24 minutes alone, and the extra bench and the depth-2 bench are new since, so CI stands above the 20 minutes that it should take. The top's smoke bench (`tests/unit/run_fpu_smoke.sh`) is left out for time; the sign-off bench covers the top.
