@@ -385,3 +385,16 @@ hard macros. Pictures are in this folder beside each record.
      - 0 (router, sign-off routing and drc)
      - 31,531
      - 4,219
+   * - R26
+     - both, plain ``make signoff`` (14 threads by the release target's default) in an empty build
+       folder from ``7b0acb6``, stage inputs as at ``91cf855`` (``runs/r26_release_threads.rst``)
+     - repeats R25 in every recorded figure: tile sign-off PASS (+14.9 / +6.7 ps); top sign-off
+       OPEN (setup on 26 endpoints; routing, drc and lvs pass), recorded; own checks PASS but flat
+       timing (top -14.4 ps)
+     - -26.3
+     - -191.2
+     - +1.3
+     - n/a
+     - 0 (router, sign-off routing and drc)
+     - 31,531
+     - 4,219

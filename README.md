@@ -8,7 +8,7 @@ five flags and subnormals in hardware. It is eight copies of one hardened lane t
 feeders, issue and result-bus control, a 64-entry load-data buffer on four SRAM macros and an
 AHB-Lite register block for the gating policy and activity counters.
 
-![The finished top (R25): eight tiles (grey) in two rows around the feeder spine, memories (yellow), spine cells (blue), flops (red) and clock cells (green)](runs/r25_top_finished.png)
+![The finished top (R26, the same as R25): eight tiles (grey) in two rows around the feeder spine, memories (yellow), spine cells (blue), flops (red) and clock cells (green)](runs/r26_top_finished.png)
 
 The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 review of the plan is `doc/design_review.rst`, and the notes for the core's integration team are
@@ -22,7 +22,9 @@ their inputs had not changed), recorded in `runs/r17_closure.rst`, unless the ro
 run. R13 is the run of release 1.0. R21 (`runs/r21_hold_swap.rst`) ran the top again from R17's
 timing ECO with the finish's hold swap and read the same figures apart from hold, as its row says.
 R25 (`runs/r25_strap_keepouts.rst`) is the latest run of both levels, from an empty build
-folder with the stage inputs of `91cf855`; the rows that name it take its figures.
+folder with the stage inputs of `91cf855`; the rows that name it take its figures. R26
+(`runs/r26_release_threads.rst`), a plain `make signoff` from a clean checkout of `7b0acb6` on 14
+threads with the same stage inputs, repeated every figure that R25 recorded.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -58,7 +60,7 @@ is given beside them and not counted; their view is typical only, so the ratios 
 ## Status and release 1.0
 
 The design is **not signed off**. Release 1.0 is commit `a5a778d` (tag `v1.0`), made by run R13
-(`runs/r13_release.rst`). The latest run of both levels is R25 (below). R21
+(`runs/r13_release.rst`). The latest run of both levels is R26, which repeated R25 (below). R21
 (`runs/r21_hold_swap.rst`) was `make signoff THREADS=14` at `72e398f` in the build folder of R16
 to R20, 51 minutes, in which the top ran from its wire ECO (off, a pass-through) on, over R17's
 timing ECO:
@@ -100,6 +102,14 @@ timing ECO:
   and LVS among them; only slack is open: setup -26.3 ps at SS on 26 endpoints from
   `iss_fma1_src_c[3]`, hold +1.3 ps at FF. Own checks pass but flat timing, whose top setup reads
   -14.4 ps on the same worst path (crossing +11.9 ps). The whole run took 4 hours 34 minutes.
+- R26 (`runs/r26_release_threads.rst`): plain `make signoff` (no `THREADS`, so 14 by the release
+  target's default) in a clean clone of `7b0acb6` with an empty build folder, stage inputs as in
+  R25. It printed its thread plan (tile build 14, top build and sign-off 10, tile sign-off and own
+  checks 4 beside them) and repeated R25: tile **SIGNOFF PASS** (+14.9 / +6.7 ps, 26 checks
+  passed); top **SIGNOFF OPEN** (27 passed, only slack open: setup -26.3 ps at SS on 26
+  endpoints, hold +1.3 ps at FF); own checks pass but flat timing (top -14.4 ps). The recorded
+  figures in `runs/signoff.csv` and the layout picture came out unchanged. 4 hours 25 minutes;
+  make exited with 2, as the target does unless every line passes.
 - `make handoff` last ran on R17's databases (both levels PASS); R21's differ from R17's in six
   cells' threshold flavour and were not handed off again. `signoff run --release` on the tile
   fails only the control-mutant bar (13 of 20 by the main bench, bar 70%), as in R13.
@@ -107,7 +117,7 @@ timing ECO:
 ## Open items
 
 - `signoff/pending` lists what the sign-off command and the flat timing find unmet at the top.
-  Setup on the issue ports: -26.3 ps at SS on 26 endpoints in R25. The worst,
+  Setup on the issue ports: -26.3 ps at SS on 26 endpoints in R25 and again in R26. The worst,
   `error_events[2]_reg`, hangs on the register block's clock subtree and is clocked 36.5 ps before
   the port budget's reference register at the late arrival; the setup check takes its early
   arrival, with the derate and the early source latency, 54.9 ps earlier still; the next step is to
@@ -239,7 +249,9 @@ off, the top's stages up to its clock tree 13, and its route stage, now with res
 global routing, 120 (peak 34.6 GB); its ECO ran 130 minutes, through four detailed routes that
 DRT-1231 stopped, before it failed. R25, from an empty build folder, took 4 hours 34 minutes: the tile 29 minutes
 to build and 16 to sign off, the top 208 to build (routing 103, ECO 77, peak 27.6 GB) and 31 to
-sign off.
+sign off. R26, a plain `make signoff` from a clean checkout on 14 threads, took 4 hours 25 minutes:
+the tile 31 minutes to build and 16 to sign off, the top 192 to build (routing 88, ECO 75, peak
+27.8 GB) and 32 to sign off.
 The sign-off configurations name `build/`, so the target
 signs off only with the default `BUILD_DIR`.
 
@@ -261,7 +273,7 @@ environment, the split compared with the expected one and the refused settings r
 tile through its clock tree with
 its floorplan check, cell targets and a shift through its scan chain, the top through placement
 with its floorplan check and power feed points, and `signoff run --early` on both placed levels,
-then prints a pass and fail count. In a clean clone with an empty HOME at commit `8bc0c72` it gave 20 passed and 0 failed in about 33 minutes on 8 threads while a sign-off run shared the machine. R10's run took 24 minutes alone, and the extra bench and the depth-2 bench are new since, so CI stands above the 20 minutes that it should take. The top's smoke bench (`tests/unit/run_fpu_smoke.sh`) is left out for time; the sign-off bench covers the top.
+then prints a pass and fail count. In a clean clone with an empty HOME at commit `d6690c8` (`.ci/run`) it gave 21 passed and 0 failed in 28 minutes 25 seconds on 8 threads while the top's build of R26 shared the machine; at `0844896`, alone, 20 passed and 0 failed in 24 minutes 56 seconds, above the 20 minutes that CI should take. The top's smoke bench (`tests/unit/run_fpu_smoke.sh`) is left out for time; the sign-off bench covers the top.
 
 ## Hand-off
 
